@@ -1,0 +1,647 @@
+Cluny-VDSP interface
+====================
+
+Cluny-VDSP executes decoded vector operations that a host core sends over a
+valid/ready port. A vector is 1,024 bytes and is held in one of 32 vector
+registers (``v0`` to ``v31``). Results come back as scalars on the host port
+or as records on the ``res_`` stream. Pixels enter through the search window,
+which the frame DMA fills, and vectors move to and from memory over a 512-bit
+AXI4 master. A configuration ring on its own clock reaches a few registers.
+
+Every port but the ring is synchronous to ``clk`` and sampled on its rising
+edge. A valid/ready transfer happens at an edge where both are high. Valid
+never waits for ready, and data holds while valid is high and ready is low.
+
+The outcome of a program is the outcome of running its instructions one at
+a time in the order in which they were accepted. Everything in this document
+that is not stated as free follows from that rule.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.15 GHz (869.5 ps), 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, also the AXI interface's ARESETn
+   * - ``ring_clk``
+     - in
+     - 1
+     - configuration ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low
+   * - ``host_op_valid``
+     - in
+     - 1
+     - an instruction is offered
+   * - ``host_op_ready``
+     - out
+     - 1
+     - the queue takes an instruction at this edge
+   * - ``host_op_insn``
+     - in
+     - 32
+     - instruction word
+   * - ``host_op_scalar``
+     - in
+     - 64
+     - scalar operand of the instruction
+   * - ``host_res_valid``
+     - out
+     - 1
+     - a scalar result is offered
+   * - ``host_res_ready``
+     - in
+     - 1
+     - the host takes the result
+   * - ``host_res_data``
+     - out
+     - 64
+     - scalar result
+   * - ``fill_valid``
+     - in
+     - 1
+     - the frame DMA offers a half-row
+   * - ``fill_ready``
+     - out
+     - 1
+     - the window takes the half-row
+   * - ``fill_row``
+     - in
+     - 6
+     - window row, 0 to 63
+   * - ``fill_half``
+     - in
+     - 1
+     - 0 for bytes 0 to 127 of the row, 1 for bytes 128 to 255
+   * - ``fill_data``
+     - in
+     - 1024
+     - 128 pixels, byte n in bits 8n+7 to 8n
+   * - ``res_valid``
+     - out
+     - 1
+     - a SAD record is offered to the mode-decision block
+   * - ``res_ready``
+     - in
+     - 1
+     - the mode-decision block takes the record
+   * - ``res_data``
+     - out
+     - 128
+     - SAD record
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - AXI4 master, listed below
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - a ring frame is offered by the previous node
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - this node takes the frame
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ring frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - a ring frame is offered to the next node
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - the next node takes the frame
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ring frame
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers for test, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs, four for each lane and four for the top
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs
+
+The host port lies on the west edge with the ring, clocks, resets and scan
+(``clk`` enters at the middle of the south edge), the fill port on the south
+edge, the AXI4 master on the north edge and the result stream on the east
+edge. The external delays are 565 ps (``host_``), 390 ps (``fill_``),
+350 ps (``axi_``), 435 ps (``res_``) and 4 ns (``ring_``), so every input is
+captured by a flip-flop next to its pin and every output comes from one.
+
+AXI4 master
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - bits
+     - value
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - write address handshake
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - burst address, a multiple of 1,024
+   * - ``axi_awlen``
+     - out
+     - 8
+     - always 15 (16 beats)
+   * - ``axi_awsize``
+     - out
+     - 3
+     - always 6 (64 bytes a beat)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``axi_awcache``, ``axi_awprot``
+     - out
+     - 4, 3
+     - from the AXI_ATTR register
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - write data handshake
+   * - ``axi_wdata``
+     - out
+     - 512
+     - write data, byte n in bits 8n+7 to 8n
+   * - ``axi_wstrb``
+     - out
+     - 64
+     - always all ones
+   * - ``axi_wlast``
+     - out
+     - 1
+     - last beat of the burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - write response handshake
+   * - ``axi_bresp``
+     - in
+     - 2
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - read address handshake
+   * - ``axi_araddr``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_arcache``, ``axi_arprot``
+     - out
+     - 40, 8, 3, 2, 4, 3
+     - as for the write address
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - read data handshake
+   * - ``axi_rdata``
+     - in
+     - 512
+     - read data
+   * - ``axi_rresp``
+     - in
+     - 2
+     - read response
+   * - ``axi_rlast``
+     - in
+     - 1
+     - last beat of the burst
+
+The master uses no IDs, so every read burst returns in order and every write
+response comes in order. Each vector load or store is one burst of 16 beats.
+Beat 2c holds bytes 128c to 128c+63 of the vector and beat 2c+1 bytes
+128c+64 to 128c+127. ``axi_bready`` and ``axi_rready`` are high whenever the
+master has a burst outstanding and room to take the beat. A response other
+than OKAY sets a sticky bit in the STATUS register. The data of an errored
+read is written to the register all the same.
+
+Instructions
+------------
+
+An instruction is the 32-bit word on ``host_op_insn`` with the 64-bit
+``host_op_scalar``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31 to 27
+     - opcode
+   * - 26 to 22
+     - ``vd``, destination register
+   * - 21 to 17
+     - ``vs1``, first source register
+   * - 16 to 12
+     - ``vs2``, second source register
+   * - 11 to 0
+     - ``func``, function of the unit
+
+A vector holds bytes 0 to 1,023. Chunk c is bytes 128c to 128c+127, which
+is one 128-pixel row segment. In the tables below ``a`` and ``b`` are bytes
+at the same place n of the two operands, ``s`` is ``host_op_scalar[7:0]``,
+and a row is the chunk that contains n. Arithmetic on bytes is modulo 256
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - code
+     - name
+     - operation
+   * - 0x01
+     - ``ALU.VV``
+     - ``vd[n] = f(vs1[n], vs2[n])`` with f from ``func`` (ALU functions)
+   * - 0x02
+     - ``ALU.VS``
+     - ``vd[n] = f(vs1[n], s)``
+   * - 0x03
+     - ``MAC.VV``
+     - ``acc[n] = p + vs1[n] * vs2[n]``
+   * - 0x04
+     - ``MAC.VS``
+     - ``acc[n] = p + vs1[n] * s``
+   * - 0x05
+     - ``READOUT``
+     - ``vd[n] = saturate(round(acc[n]) >> shift)``
+   * - 0x06
+     - ``SAD``
+     - sum over n of ``|vs1[n] - vs2[n]|``, unsigned, to a result port
+   * - 0x07
+     - ``SHUFFLE``
+     - byte permute of ``vs1`` under the control vector ``vs2``
+   * - 0x08
+     - ``SLIDE``
+     - ``vd[n] = vs1[n + k]`` or ``vs1[n - k]`` inside the row, 0 outside
+   * - 0x09
+     - ``WINDOW.LOAD``
+     - chunk c of ``vd`` is window row (y + c) mod 64, bytes o to o+127
+   * - 0x0a
+     - ``LOAD``
+     - ``vd`` = 1,024 bytes of memory at the AXI address
+   * - 0x0b
+     - ``STORE``
+     - 1,024 bytes of memory at the AXI address = ``vs1``
+   * - 0x0c
+     - ``FENCE``
+     - returns ``host_op_scalar`` on ``host_res`` once every earlier
+       instruction has completed
+
+Any other opcode is taken from the port and has no effect. Fields that an
+instruction does not use are ignored.
+
+ALU functions
+~~~~~~~~~~~~~
+
+``func[3:0]`` selects the function, ``func[4]`` reads both operands as
+signed, and ``func[5]`` saturates ADD and SUB to the signed or unsigned range
+of the bytes. The position p of byte n within its row is n mod 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func[3:0]
+     - name
+     - result
+   * - 0
+     - ADD
+     - a + b
+   * - 1
+     - SUB
+     - a - b
+   * - 2
+     - MIN
+     - the smaller of a and b
+   * - 3
+     - MAX
+     - the larger of a and b
+   * - 4
+     - AVG
+     - (a + b + 1) >> 1, computed in nine bits
+   * - 5
+     - ABSDIFF
+     - \|a - b\|, 0 to 255 in either signedness
+   * - 6
+     - AND
+     - a & b
+   * - 7
+     - OR
+     - a \| b
+   * - 8
+     - XOR
+     - a ^ b
+   * - 9
+     - SHL
+     - a << b[2:0]
+   * - 10
+     - SHR
+     - a >> b[2:0], arithmetic when signed
+   * - 11
+     - INDEX
+     - p + b
+   * - 12
+     - MOVE
+     - a
+   * - 13 to 15
+     - 
+     - 0
+
+Multiply-accumulate and read-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator array holds one signed 24-bit sum ``acc[n]`` for each of the
+1,024 byte places. ``func[0]`` is 1 to add to the sum (``p = acc[n]``) and 0
+to start a new one (``p = 0``). ``func[1]`` reads ``vs1`` as signed and
+``func[2]`` reads the second factor (``vs2`` or ``s``) as signed. Sums wrap
+modulo 2^24.
+
+READOUT shifts each sum right by ``func[4:0]`` places (arithmetic, 0 to 31).
+When ``func[5]`` is 1 and the shift is not zero it first adds
+``1 << (shift - 1)``, without wrapping. ``func[6]`` saturates the result to
+-128 to 127 (1) or 0 to 255 (0). The sums are left as they were.
+
+Shuffle and slide
+~~~~~~~~~~~~~~~~~
+
+Both work on each row in four groups of 32 bytes (group g holds positions
+32g to 32g+31), and a byte can only come from its own group or the
+neighbouring group on either side. For SHUFFLE, byte n of ``vs2`` controls
+two steps. Bits 6 and 5 pick the source of place n for the second step: 0 is
+the group's own bytes, 1 the group below (positions 32 lower), 2 the group
+above (positions 32 higher) and 3 zero. A neighbour outside the row reads
+zero. Bits 4 to 0 then pick, for output byte n, which of its group's 32
+places it takes. In other words, with ``j = n mod 32`` and ``G = n - j``,
+``x[G + j] = source(sel[G + j])[G + j]`` and ``vd[n] = x[G + idx[n]]``.
+
+SLIDE takes ``k = min(func[5:0], 32)``. With ``func[6]`` = 0 the row moves
+down (``vd[n] = vs1[n + k]``), with 1 it moves up (``vd[n] = vs1[n - k]``).
+Bytes that would come from outside the row are zero.
+
+Sum of absolute differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SAD sums ``|vs1[n] - vs2[n]|`` over all 1,024 bytes as unsigned bytes, which
+needs 18 bits. With ``func[0]`` = 0 the result goes to ``host_res_data`` as
+``{host_op_scalar[31:0], 14'b0, sad}``, and with ``func[0]`` = 1 it goes to
+``res_data`` as ``{host_op_scalar[63:0], 46'b0, sad}``. The scalar is a tag
+of the host's choosing, such as the candidate's motion vector.
+
+Window load
+~~~~~~~~~~~
+
+``host_op_scalar[5:0]`` gives the first row y and ``host_op_scalar[14:8]``
+the byte offset o (0 to 127). Chunk c of ``vd`` is bytes o to o+127 of
+window row (y + c) mod 64. The window holds 64 rows of 256 pixels.
+
+Vector load and store
+~~~~~~~~~~~~~~~~~~~~~
+
+``host_op_scalar[39:0]`` is the byte address. Bits 9 to 0 are ignored, so a
+vector never crosses a 1,024-byte boundary. Byte n of the vector is memory
+byte address + n.
+
+Ordering
+--------
+
+The result of a program is that of sequential execution in acceptance order,
+with the exceptions stated here. The table lists every case in which two
+requests meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two instructions write one vector register or the accumulator array
+     - the later one's data remains, chunk by chunk
+   * - an instruction reads a register that an earlier one writes
+     - it reads the earlier one's data, and one that is later in order
+       never changes what it reads
+   * - an AXI load and an AXI store to one address, in either order
+     - in program order. A load's read burst is sent only after the write
+       responses of every earlier store, and a store's write burst only
+       after the last read beat of every earlier load
+   * - a fill and a window load on one row
+     - a window load reads every fill accepted at an edge before the edge
+       at which it was accepted on ``host_op``. A fill accepted later may
+       or may not be seen, and if it is seen by some chunk of the load, it
+       is seen by the chunks that read the row after it
+   * - two fills of the same half-row
+     - the later one remains
+   * - SAD results and FENCE on ``host_res``
+     - in program order
+   * - SAD records on ``res_``
+     - in program order
+   * - a ring write against ``rst_n`` or ``ring_rst_n``
+     - see Configuration ring
+   * - back-pressure on ``host_res`` and ``res_``
+     - no result is lost. An instruction that returns a result waits in
+       the queue until its result has a place in the buffer of its port.
+       The buffers hold 8 results each, so with ``host_res_ready`` and
+       ``res_ready`` low the queue fills and ``host_op_ready`` falls
+
+Throughput and latency
+----------------------
+
+Each unit runs one instruction at a time for eight cycles, one chunk a
+cycle, and a dependent instruction follows its producer one chunk behind.
+With the window filled, a loop of WINDOW.LOAD and SAD keeps the SAD unit busy
+in every cycle (128 byte pairs a cycle), and a loop of MAC with READOUT keeps
+the MAC unit busy in every cycle (128 multiply-accumulates a cycle).
+
+An instruction accepted at edge A can issue at the end of cycle A+2 at the
+earliest, and does so when nothing in the machine conflicts with it. The
+latencies from issue (the issue decision cycle I) to the first write of the
+destination are below. Chunk c follows c cycles later, and a source that
+is read late (d cycles, 0 to 3, to avoid a bank conflict) moves all of them
+d cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first bank write (end of cycle)
+     - notes
+   * - ALU
+     - I + 7
+     - 
+   * - MAC (accumulator)
+     - I + 7
+     - 
+   * - READOUT
+     - I + 7
+     - reads the accumulators in cycle I + 4 + c
+   * - SHUFFLE, SLIDE
+     - I + 9
+     - two cycles of neighbour exchange
+   * - WINDOW.LOAD
+     - I + 7
+     - six cycles after the window address register, against a limit of 7
+   * - SAD
+     - result in the port buffer at the end of I + 19
+     - 
+   * - LOAD, STORE
+     - as the AXI bursts allow
+     - 
+
+The window load's address register is loaded at the end of cycle I + 1
+(E0). The macros sample it at E1, the read data is registered at E2, the
+rotator's two stages at E3 and E4, the lane's input flip-flop at E5, and the
+bank writes at E6, so the data reaches the lane banks six cycles after its
+address is registered.
+
+Resets
+------
+
+``rst_n`` resets everything clocked by ``clk``, and ``ring_rst_n`` the ring
+node. Either can be asserted alone, at any time and asynchronously to either
+clock. Each reset is synchronized to its clock at assertion and at release,
+so the core enters reset at the second rising edge of ``clk`` at which
+``rst_n`` is sampled low, and leaves it at the second rising edge at which it
+is sampled high. The lanes take their reset from the top through one more
+register, so they enter and leave reset one cycle after the top.
+
+While the core is in reset, ``host_op_ready``, ``fill_ready``,
+``host_res_valid``, ``res_valid``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` are low, and ``axi_bready`` and ``axi_rready`` are low. An
+instruction or fill that was accepted before the core entered reset is lost
+with everything else in flight. The first transfer after reset can be
+accepted at the first edge after the core leaves reset. Vector registers,
+accumulators and the window contents are not cleared by reset and are
+undefined after power-up. The configuration registers return to their reset
+values.
+
+``rst_n`` is also the ARESETn of the interconnect port for this master, so
+the interconnect forgets an unfinished burst at the same time, and no burst
+is left half done on either side. The master sends nothing for at least two
+cycles after it leaves reset.
+
+The minimum length of ``rst_n`` is 30 ns, which is three ``ring_clk``
+periods and covers the ring node's two-stage copy of the core reset, as well
+as the 2 + 1 cycles of synchronization and lane registering and the two
+gated clock edges that the core needs (about 5 ns at 1.15 GHz). The minimum
+length of ``ring_rst_n`` is 30 ns too. Both may be asserted together.
+
+Configuration ring
+------------------
+
+The ring is a chain of nodes, each with a 48-bit frame port in and out, on
+``ring_clk``. A frame is offered with valid and taken with ready like the
+other ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47 to 46
+     - kind: 0 write, 1 read, 2 reply, 3 refused
+   * - 45 to 40
+     - hop count
+   * - 39 to 32
+     - register address
+   * - 31 to 0
+     - data
+
+A write or read frame with a hop count of zero is for this node. Any other
+write or read frame leaves with its hop count less one, and replies pass
+unchanged. A frame for this node is answered by a reply that carries the
+register's value after the access, with the frame's register address and a
+hop count of zero. A frame for an address that the node does not have is
+answered by a reply with data 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - read
+     - 0x56445350
+     - identifies the block
+   * - 0x01
+     - AXI_ATTR
+     - read, write
+     - 0x00000003
+     - bits 3 to 0 drive ``axi_awcache`` and ``axi_arcache``, bits 6 to 4
+       drive ``axi_awprot`` and ``axi_arprot``
+   * - 0x02
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - bit 0 is set by a read response other than OKAY, bit 1 by a write
+       response other than OKAY
+   * - 0x03
+     - ISSUED
+     - read
+     - 0
+     - instructions issued since reset, modulo 2^32
+
+All four registers are core registers, held in the ``clk`` domain. The node
+reaches them through a four-phase request and acknowledge handshake, so an
+access takes a few ``ring_clk`` cycles, and the node takes no other frame
+meanwhile. Writes change AXI_ATTR for bursts that start afterwards.
+
+The node keeps a two-stage copy of the core reset in the ``ring_clk``
+domain. While that copy shows the core in reset, ``ring_in_ready`` is low
+for a frame that is for this node, so no access to a core register is taken
+while the logic behind it is in reset. Frames for other nodes still pass.
+If the core reset arrives while an access is under way, the access is
+abandoned and the node answers with a refused frame (kind 3), whose data is
+undefined. The register then holds either its old value or the written one,
+and is reset anyway. A frame taken after the node's copy of the core reset
+has cleared is carried out normally. The core side acts only on a request
+that it has seen low since its own reset ended, so a request that was
+raised before a core reset is never acted on twice.
+
+``ring_rst_n`` alone clears the node and any frame it holds, which is lost
+without a reply. An access under way to a core register may then have been
+carried out or not. The core side sees the request fall and completes its
+half of the handshake, so the next access after the ring reset works
+normally.
+
+Scan and test
+-------------
+
+``scan_en`` selects shift through 20 scan chains, four in each lane and four
+at the top, one of which holds only ``ring_clk`` flip-flops. ``test_mode``
+bypasses the reset synchronizers so that the tester controls the resets
+directly. In functional mode both are 0.

@@ -1,0 +1,419 @@
+Cluny-VDSP specification
+========================
+
+Cluny-VDSP is a four-lane vector DSP for motion search and pixel filtering,
+built on ASAP7 at 1.15 GHz (869.5 ps). A vector of 1,024 bytes moves through
+the machine as eight chunks of 128 bytes, one chunk a cycle, and each lane
+takes 32 bytes of every chunk. Lane i holds bytes 128c+32i to 128c+32i+31 of
+chunk c, so a chunk is one 128-pixel row segment and the neighbour exchange
+only ever joins lanes of the same row. An instruction holds its unit for
+eight cycles, and a dependent instruction follows its producer one chunk
+behind. What the ports show is specified in the Cluny-VDSP interface
+document. This document describes how the machine is built.
+
+The design is one top level, ``vdsp_top``, over four copies of the hardened
+lane partition ``vdsp_lane`` (``u_lane0`` to ``u_lane3``, west to east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - cells (plan)
+     - macros
+   * - top
+     - ``vdsp_top``
+     - 35,000
+     - 8 ``fakeram7_64x256`` (search window)
+   * - lane
+     - ``vdsp_lane``, four copies
+     - 60,000 each
+     - 16 ``fakeregfile_64x64`` (vector file)
+
+``LANE_BYTES`` in ``vdsp_pkg`` is the sizing parameter. The design is built
+and verified at 32, its planned value.
+
+Pipeline timing
+---------------
+
+All timing below counts cycles from the issue decision cycle I of an
+instruction, in which the issue logic decides combinationally from
+registered state. "At the end of cycle I+k" names the clock edge that ends
+that cycle. The constants live in ``vdsp_pkg``.
+
+A storage element (a bank, the accumulator array or the window) is written
+at the edge ending its write cycle and read at the edge ending its read
+cycle, where the macro samples the address. A read sees a write if its read
+cycle is later, and sees the old data if its read cycle is earlier. A read
+and a write of the same chunk in the same cycle never happen: the issue
+logic keeps every pair of accesses to one chunk apart by at least one cycle
+in program order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - cycle (edge at its end)
+   * - issue record registered (broadcast stage 1, west column)
+     - I
+   * - broadcast stage 2, flip-flops at the lane pins
+     - I + 1
+   * - lane input flip-flops ``ctl_q``
+     - I + 2
+   * - sequencer's bank read address registers
+     - I + 3
+   * - bank read of source chunk c, delay d
+     - I + 4 + d + c
+   * - operand registers
+     - I + 5 + d + c
+   * - unit compute, m = the larger source delay
+     - cycle I + 6 + m + c
+   * - ALU result register, bank write
+     - I + 6 + m + c, I + 7 + m + c
+   * - MAC product register, accumulator write
+     - I + 6 + m + c, I + 7 + m + c
+   * - READOUT accumulator read, rounding, saturation, bank write
+     - I + 4 + c, I + 5 + c, I + 6 + c, I + 7 + c
+   * - SHUFFLE exchange out, exchange in, result, bank write
+     - I + 6 + m + c, I + 7 + m + c, I + 8 + m + c, I + 9 + m + c
+   * - SAD differences, partial sum, lane output flip-flop ``sad_partial``
+     - I + 6 + m + c, I + 7 + m + c, I + 8 + m + c
+   * - window address register (E0)
+     - I + 1 + c
+   * - window macro read (E1), read data register (E2)
+     - I + 2 + c, I + 3 + c
+   * - rotator stage 1 (E3), stage 2 at the lane pin (E4)
+     - I + 4 + c, I + 5 + c
+   * - lane load input flip-flop (E5), bank write (E6)
+     - I + 6 + c, I + 7 + c
+
+So ``load_data`` holds chunk c at a lane pin during cycle I+6+c and
+``sad_partial`` holds its partial sum during cycle I+9+m+c.
+
+An AXI chunk move is granted by the issue logic in a decision cycle G, in
+place of an instruction. It travels to the lanes as a one-chunk operation:
+
+- a load chunk (unit AXI_LOAD) is put into the rotator's lane-pin
+  flip-flops at the end of G+5, so it holds the lane pins during G+6, and is
+  written to its bank at the end of G+7;
+- a store chunk (unit AXI_STORE) is read from its bank at the end of G+4,
+  and the lane's ``store_data`` flip-flops hold it during G+6.
+
+Vector file and bank slots
+--------------------------
+
+Each lane holds 256 bytes of every register in four 1R1W banks of four
+``fakeregfile_64x64`` (64 words of 64 bits). Byte group g (bytes 8g to 8g+7
+of the lane's 32) of every bank lies in macro column g. Chunk c of register
+r lies in bank (r + c) mod 4 at address 2r + c/4 (rounded down).
+
+A stream of register r whose chunk 0 is read (or written) in cycle t0 uses
+bank (r + t - t0) mod 4 in cycle t. Each stream therefore holds one of four
+rotating slots, slot (r - t0) mod 4, from t0 to t0 + 7, and the issue logic
+counts the slots with a free-running two-bit phase. There are four read
+slots and four write slots. A two-source instruction whose sources share a
+slot (v0 and v4, say) reads one of them one to three cycles late, and the
+other waits in the unit's alignment register for the same number of cycles.
+
+When both sources name the same register, the lanes read it once and give it
+to both operands, and the issue logic sets both delays equal.
+
+Scoreboard and issue
+--------------------
+
+The issue logic looks at the queue head in every cycle and decides in that
+one cycle whether it issues. It keeps, all as countdowns of cycles from now:
+
+- for each register and for the accumulator array, the first write cycle of
+  its youngest in-flight producer and whether that producer can be chained,
+  the last write cycle of that producer, and the latest first-read cycle of
+  its in-flight readers;
+- for each of the four read slots and four write slots, the cycle of its
+  last busy use (busy-until);
+- for each unit (ALU, MAC, READOUT, SAD, SHUFFLE, window, lane load port),
+  the cycle of its last read or compute;
+- a lock for each register with an AXI load or store in flight.
+
+An instruction issues in cycle I when every check passes:
+
+- sources: each source's first read cycle is later than its producer's first
+  write cycle (a chained read one chunk behind), the producer can be chained
+  or has finished, and the register is not locked by an AXI load;
+- destination: the first write cycle is later than that of the register's
+  in-flight producer and later than the first read cycle of each in-flight
+  reader, and the register is not locked;
+- bank slots: each source finds a free read slot at some delay d from 0 to
+  3, and the destination a free write slot at its write cycle;
+- unit: the unit's first read or compute for this instruction is later than
+  the last one of the instruction before it on the unit;
+- a result credit for SAD and FENCE, and for FENCE an empty machine (nothing
+  in flight, no AXI burst outstanding, no SAD result on its way);
+- for WINDOW.LOAD, no fill waiting in the window's capture register
+  (``window_load_block`` low);
+- for LOAD and STORE, room in the AXI command queue, and for the destination
+  of a LOAD or the source of a STORE the same register checks as above,
+  taken at the first cycle that a chunk could move.
+
+An AXI chunk move is decided in the same cycle by the same slot checks. The
+head instruction has priority, but once an AXI chunk has waited 16 cycles,
+every slot or port that it could use is kept from new instructions until the
+chunk has moved, so neither side starves. A fill never waits for more than
+one window load (see Search window), so it needs no such rule.
+
+The issue record goes to the lanes through the broadcast, and to the top's
+units (window, SAD reduction, AXI master) from the registered issue record.
+
+Top units
+---------
+
+Host interface and queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture flip-flops of ``host_op_*`` and the ``host_op_ready`` flip-flop
+stand next to the west pins. ``host_op_ready`` comes from the queue's
+occupancy register, and is high when the queue will have room for one more
+instruction, counting the one in the capture register. The queue holds 8
+instructions.
+
+Result buffers
+~~~~~~~~~~~~~~
+
+Each result port has a buffer of 8 entries with an output register at its
+pins. A credit is taken at issue and given back when the port hands the
+result out, so a result always finds a place.
+
+SAD reduction
+~~~~~~~~~~~~~
+
+The top registers the four lanes' 13-bit partial sums, adds them (15 bits)
+and accumulates over the eight chunks (18 bits). The sum goes to the host
+result buffer or the ``res_`` buffer with its tag.
+
+Search window
+~~~~~~~~~~~~~
+
+Eight single-port ``fakeram7_64x256`` macros hold the 64 rows of 256
+pixels, one row an address. Macro 2k holds bytes 32k to 32k+31 of a row,
+and macro 2k+1 holds bytes 128+32k to 128+32k+31, so pair k holds column k
+of both 128-byte words and a fill's bits 256k to 256k+255 stay in pair k. A
+fill writes the four macros of its half.
+
+A fill is taken into a capture register next to the south pins and written
+in the first cycle in which no window load reads the macros. A window load
+reads a row in each of its eight cycles and has priority. While the capture
+register holds a fill, ``fill_ready`` is low and ``window_load_block`` keeps
+the next window load from issuing, so every fill accepted before a window
+load issues is written before the load's first read. A fill therefore waits
+for at most the window load that is streaming when it arrives (nine cycles),
+and a window load waits for at most one fill, since the capture register is
+written in the cycle after it fills whenever no load streams.
+
+Unaligned-load rotator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rotator takes a row (two 128-byte words) and aligns it to the offset o.
+With o = 32a + b, stage 1 picks columns a+i and a+i+1 of the row for lane
+i, and is the only stage whose wires cross the band. Stage 2 shifts the 64
+bytes by b and keeps 32, under each lane. The lane-pin flip-flops after
+stage 2 also take AXI load chunks.
+
+AXI4 master
+~~~~~~~~~~~
+
+LOAD and STORE enter an AXI command queue of four at issue. The master keeps
+them in program order against each other: a read burst is sent only once
+every earlier store has its write response, and a write burst only once
+every earlier load has its last read beat. Loads follow loads, and stores
+stores, without waiting. Read beats 2c and 2c+1 fill chunk c of a two-chunk
+staging buffer, from which chunks move to the lanes as the issue logic
+grants them. A store's chunks are read from the lanes into a two-chunk
+staging buffer as the issue logic grants them, and leave as write beats. A
+register stays locked from issue until its last chunk has moved. Register
+slices for every channel stand at the north edge.
+
+Configuration ring node
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The node holds one frame in the ``ring_clk`` domain. For an access to a
+core register it raises a request, which a two-stage synchronizer carries
+into ``clk``. The core side carries out the access, holds the read value and
+raises the acknowledge, which is synchronized back. The node then drops the
+request, the core drops the acknowledge, and the node sends the reply once
+it has seen the acknowledge low. The handling of both resets is given in the
+interface document.
+
+Lane units
+----------
+
+Lane ports
+~~~~~~~~~~
+
+Every lane port is registered inside the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low, registered at the top
+   * - ``lane_id``
+     - in
+     - 2
+     - south
+     - tied at the top, 0 to 3 from west to east
+   * - ``ctl_valid``
+     - in
+     - 1
+     - south
+     - an operation starts
+   * - ``ctl_unit``
+     - in
+     - 3
+     - south
+     - ALU, MAC, READOUT, SAD, SHUFFLE, WINDOW_LOAD, AXI_LOAD, AXI_STORE
+   * - ``ctl_func``
+     - in
+     - 9
+     - south
+     - bits 6 to 0 of the function field, bit 7 set for SLIDE, bit 8 set
+       for the scalar forms MAC.VS and ALU.VS
+   * - ``ctl_vd``, ``ctl_vs1``, ``ctl_vs2``
+     - in
+     - 5 each
+     - south
+     - registers
+   * - ``ctl_delay1``, ``ctl_delay2``
+     - in
+     - 2 each
+     - south
+     - read delays of the two sources
+   * - ``ctl_chunk``
+     - in
+     - 3
+     - south
+     - chunk of an AXI move
+   * - ``ctl_scalar``
+     - in
+     - 8
+     - south
+     - the scalar byte ``s``
+   * - ``load_data``
+     - in
+     - 256
+     - south
+     - window or AXI load chunk
+   * - ``store_data``
+     - out
+     - 256
+     - south
+     - AXI store chunk
+   * - ``sad_partial``
+     - out
+     - 13
+     - south
+     - partial SAD of a chunk
+   * - ``west_in``, ``east_in``
+     - in
+     - 256 each
+     - west, east
+     - neighbour operands
+   * - ``west_out``, ``east_out``
+     - out
+     - 256 each
+     - west, east
+     - own operand to the neighbours
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - south
+     - scan chains
+
+The outer exchange inputs of lanes 0 and 3 are tied low at the top.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer turns each operation in ``ctl_q`` into bank addresses, write
+enables, unit enables and multiplexer selects at the cycles of the table
+above. It keeps the state of one instruction for each unit, and one more
+where the next instruction's reads start before the last one's writes end.
+
+MAC and read-out
+~~~~~~~~~~~~~~~~
+
+The MAC unit has 32 int8 columns, signed or unsigned on each side. The
+accumulator array holds 8 rows (one a chunk) of 32 signed 24-bit sums, each
+row behind its own clock gate. The MAC multiplies in one cycle and adds into
+the row in the next. READOUT has its own read port on the array, and its
+rounding and saturation take two more cycles.
+
+SAD unit
+~~~~~~~~
+
+The SAD unit takes 32 absolute differences in one cycle and adds them into a
+13-bit partial sum in the next.
+
+Shuffle
+~~~~~~~
+
+The shuffle picks, for each byte place, the lane's own operand or a
+neighbour's (registered on both sides of the channel, two cycles, with the
+own operand delayed to match), and then one of the 32 places for each
+output byte. For SLIDE the lane derives both selections from k.
+
+ALU
+~~~
+
+The ALU computes on 32 bytes in one cycle. INDEX takes p = 32 * lane_id + j.
+
+Clocks, resets and wrappers
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 869.5 ps (func), 10 ns (shift)
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - ring node
+
+Every register but the synchronizers is a scan flip-flop with a synchronous
+reset, or without reset where its content does not matter until written. The
+reset synchronizer (``reset_sync``) is two flip-flops without asynchronous
+clear, so that the reset asserts and releases only at clock edges and every
+path from it is timed. ``test_mode`` bypasses it. The synchronized core
+reset reaches each lane through one more register at the top.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``. The wrapper opens the gate
+while its domain's reset is asserted, so every gated register sees its
+reset. Bit synchronizers are two flip-flops behind ``sync_bit``. The SRAMs
+sit behind ``window_ram`` and ``regfile_ram``. Flip-flops, latches and clock
+gates are LVT or RVT, never SLVT.
