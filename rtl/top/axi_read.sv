@@ -1,0 +1,288 @@
+// AXI read data path, read staging and load chunk delivery
+// Read beats are captured at the north pins and paired into the chunks of a
+// two-chunk staging buffer. Each complete chunk is offered to the issue logic
+// in order, and a granted chunk is copied into the load output register so
+// that it reaches the rotator during the fifth cycle after its decision cycle.
+module axi_read (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // command side
+  input  logic          load_enqueue,
+  input  logic [4:0]    load_enqueue_reg,
+  input  logic          load_dispatch,
+  output logic          load_last_beat,
+  output logic          load_done,
+  output logic          read_error,
+
+  // read data channel
+  input  logic          axi_rvalid,
+  output logic          axi_rready,
+  input  logic [511:0]  axi_rdata,
+  input  logic [1:0]    axi_rresp,
+  input  logic          axi_rlast,
+
+  // issue logic and rotator
+  output logic          load_request,
+  output logic [4:0]    load_reg,
+  output logic [2:0]    load_chunk,
+  input  logic          load_grant,
+  output logic          load_valid,
+  output logic [1023:0] load_data
+);
+
+  localparam int BEATS = 16;
+
+  // pin capture
+  logic         rvalid_q;
+  logic         rready_q;
+  logic         rready_last_q;
+  logic [511:0] rdata_q;
+  logic [1:0]   rresp_q;
+  logic         rlast_q;
+  logic         capture_clk;
+  logic         beat_in;
+
+  // beat accounting
+  logic [3:0]   beat_index_q;
+  logic [2:0]   occupied_q;
+  logic [2:0]   occupied_next;
+  logic         dispatch_q;
+  logic [6:0]   pending_q;
+  logic [6:0]   pending_next;
+  logic [3:0]   room;
+  logic         expect_more;
+  logic         rready_next;
+
+  // staging, half h = {slot, beat parity}
+  logic [3:0]   armed_q;
+  logic [511:0] stage [4];
+  logic [4:0]   slot_reg_q [2];
+  logic [2:0]   slot_chunk_q [2];
+  logic [1:0]   slot_ready_q;
+  logic [1:0]   slot_ready_next;
+
+  // offer and copy
+  logic         offer_slot_q;
+  logic         offer_slot_next;
+  logic         request_q;
+  logic [4:0]   load_reg_q;
+  logic [2:0]   load_chunk_q;
+  logic [2:0]   copy_pipe_q;
+  logic         copy;
+  logic         copy_slot_q;
+  logic         output_clk;
+  logic         load_valid_q;
+  logic [1023:0] load_data_q;
+  logic         read_error_q;
+
+  // destination registers of dispatched loads, in order
+  logic [4:0]   reg_fifo_q [4];
+  logic [1:0]   fifo_write_q;
+  logic [1:0]   fifo_read_q;
+
+  // Valid is captured raw and the beat is recognised one cycle later against
+  // the ready that was driven, so that no input passes a gate before its flop.
+  always_ff @(posedge clk) begin
+    rvalid_q <= axi_rvalid;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(rready_q),
+    .scan_en(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata_q <= axi_rdata;
+    rresp_q <= axi_rresp;
+    rlast_q <= axi_rlast;
+  end
+
+  assign beat_in = rvalid_q & rready_last_q;
+  assign copy = copy_pipe_q[2];
+
+  // Ready is raised while beats are expected and there is room for the beat
+  // that may arrive at the next edge and for the one still unseen from this
+  // edge. A chunk that the copy pipeline reads out at either of the next two
+  // edges counts as room, since a beat written at the edge of the copy does
+  // not disturb it.
+  always_comb begin
+    occupied_next = occupied_q + {2'b00, beat_in} - (copy ? 3'd2 : 3'd0);
+    pending_next = pending_q + (dispatch_q ? 7'd16 : 7'd0) - {6'b0, beat_in};
+    room = 4'd4 + (copy_pipe_q[1] ? 4'd2 : 4'd0) + (copy_pipe_q[0] ? 4'd2 : 4'd0);
+    expect_more = dispatch_q || (pending_q > {6'b0, beat_in});
+    rready_next = ({1'b0, occupied_next} + {3'b000, rready_q} < room) && expect_more;
+  end
+
+  // A burst counts one cycle after its dispatch, which is still before its
+  // address can be taken, so ready is never late for its first beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_q <= 1'b0;
+      rready_q <= 1'b0;
+      rready_last_q <= 1'b0;
+      beat_index_q <= 4'd0;
+      occupied_q <= 3'd0;
+      pending_q <= 7'd0;
+      read_error_q <= 1'b0;
+    end else begin
+      dispatch_q <= load_dispatch;
+      rready_q <= rready_next;
+      rready_last_q <= rready_q;
+      occupied_q <= occupied_next;
+      pending_q <= pending_next;
+      read_error_q <= beat_in & (rresp_q != 2'b00);
+      if (beat_in) begin
+        beat_index_q <= beat_index_q + 4'd1;
+      end
+    end
+  end
+
+  assign load_last_beat = beat_in & (beat_index_q == 4'(BEATS - 1));
+
+  // register fifo
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write_q <= 2'd0;
+      fifo_read_q <= 2'd0;
+    end else begin
+      if (load_enqueue) begin
+        fifo_write_q <= fifo_write_q + 2'd1;
+      end
+      if (load_last_beat) begin
+        fifo_read_q <= fifo_read_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_enqueue) begin
+      reg_fifo_q[fifo_write_q] <= load_enqueue_reg;
+    end
+  end
+
+  // The gate of each staging half is armed a cycle ahead with the ready that
+  // is being driven, so its enable is one gate after the captured valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q <= 4'd0;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        armed_q[h] <= rready_q && (beat_index_q[1:0] + {1'b0, beat_in} == 2'(h));
+      end
+    end
+  end
+
+  // staging halves
+  for (genvar h = 0; h < 4; h++) begin : g_stage
+    logic         stage_clk;
+    logic [511:0] stage_q;
+
+    clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(rvalid_q & armed_q[h]),
+      .scan_en(scan_en),
+      .rst_n(rst_n),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_q <= rdata_q;
+    end
+
+    assign stage[h] = stage_q;
+  end
+
+  // chunk bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_reg_q <= '{default: '0};
+      slot_chunk_q <= '{default: '0};
+    end else if (beat_in && !beat_index_q[0]) begin
+      slot_reg_q[beat_index_q[1]] <= reg_fifo_q[fifo_read_q];
+      slot_chunk_q[beat_index_q[1]] <= beat_index_q[3:1];
+    end
+  end
+
+  always_comb begin
+    slot_ready_next = slot_ready_q;
+    if (beat_in && beat_index_q[0]) begin
+      slot_ready_next[beat_index_q[1]] = 1'b1;
+    end
+    if (load_grant) begin
+      slot_ready_next[offer_slot_q] = 1'b0;
+    end
+    offer_slot_next = offer_slot_q ^ load_grant;
+  end
+
+  // A grant moves the offer to the other slot at the end of the grant cycle,
+  // so the request still shows the granted chunk during that cycle. The issue
+  // logic never grants in two cycles running, which makes this harmless.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ready_q <= 2'b00;
+      offer_slot_q <= 1'b0;
+      request_q <= 1'b0;
+      load_reg_q <= 5'd0;
+      load_chunk_q <= 3'd0;
+    end else begin
+      slot_ready_q <= slot_ready_next;
+      offer_slot_q <= offer_slot_next;
+      request_q <= slot_ready_next[offer_slot_next];
+      load_reg_q <= slot_reg_q[offer_slot_next];
+      load_chunk_q <= slot_chunk_q[offer_slot_next];
+    end
+  end
+
+  assign load_done = load_grant & (load_chunk_q == 3'd7);
+
+  // copy to the output register at the end of G+4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_pipe_q <= 3'b000;
+      copy_slot_q <= 1'b0;
+      load_valid_q <= 1'b0;
+    end else begin
+      copy_pipe_q <= {copy_pipe_q[1:0], load_grant};
+      copy_slot_q <= copy_slot_q ^ copy;
+      load_valid_q <= copy;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(copy),
+    .scan_en(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    load_data_q <= copy_slot_q ? {stage[3], stage[2]} : {stage[1], stage[0]};
+  end
+
+  assign axi_rready = rready_q;
+  assign read_error = read_error_q;
+  assign load_request = request_q;
+  assign load_reg = load_reg_q;
+  assign load_chunk = load_chunk_q;
+  assign load_valid = load_valid_q;
+  assign load_data = load_data_q;
+
+  // checks
+  rlast_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !beat_in || (rlast_q == (beat_index_q == 4'(BEATS - 1))));
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !load_grant || request_q);
+  staging_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    occupied_q <= 3'd4);
+  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !beat_in || pending_q != 7'd0);
+  armed_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !beat_in || armed_q[beat_index_q[1:0]]);
+
+endmodule
