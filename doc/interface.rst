@@ -458,8 +458,8 @@ requests meet on one address or resource.
    * - a fill and a window load on one row
      - a window load reads every fill accepted at an edge before the edge
        at which it was accepted on ``host_op``. A fill accepted later may
-       or may not be seen, and if it is seen by some chunk of the load, it
-       is seen by the chunks that read the row after it
+       or may not be seen. A fill accepted after the result of a FENCE
+       that follows the load is never seen by it
    * - two fills of the same half-row
      - the later one remains
    * - SAD results and FENCE on ``host_res``
@@ -471,7 +471,8 @@ requests meet on one address or resource.
    * - back-pressure on ``host_res`` and ``res_``
      - no result is lost. An instruction that returns a result waits in
        the queue until its result has a place in the buffer of its port.
-       The buffers hold 8 results each, so with ``host_res_ready`` and
+       The buffers hold 8 results each, their output registers included,
+       so with ``host_res_ready`` and
        ``res_ready`` low the queue fills and ``host_op_ready`` falls
 
 Throughput and latency
@@ -530,20 +531,22 @@ Resets
 ``rst_n`` resets everything clocked by ``clk``, and ``ring_rst_n`` the ring
 node. Either can be asserted alone, at any time and asynchronously to either
 clock. Each reset is synchronized to its clock at assertion and at release,
-so the core enters reset at the second rising edge of ``clk`` at which
-``rst_n`` is sampled low, and leaves it at the second rising edge at which it
-is sampled high. The lanes take their reset from the top through one more
-register, so they enter and leave reset one cycle after the top.
+so every register behind it changes only at a clock edge.
 
-While the core is in reset, ``host_op_ready``, ``fill_ready``,
-``host_res_valid``, ``res_valid``, ``axi_awvalid``, ``axi_wvalid`` and
-``axi_arvalid`` are low, and ``axi_bready`` and ``axi_rready`` are low. An
-instruction or fill that was accepted before the core entered reset is lost
-with everything else in flight. The first transfer after reset can be
-accepted at the first edge after the core leaves reset. Vector registers,
-accumulators and the window contents are not cleared by reset and are
-undefined after power-up. The configuration registers return to their reset
-values.
+Let A be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low. The top's registers are reset at edge A+2 and at every later edge of
+the reset, and the lanes' one edge later. From edge A+2 on, ``host_op_ready``,
+``fill_ready``, ``host_res_valid``, ``res_valid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low.
+A transfer taken at any edge up to A+2 is lost with everything else in
+flight.
+
+Let R be the first rising edge at which ``rst_n`` is sampled high again. The
+top's registers run from edge R+2 and the lanes' from R+3. The ready outputs
+rise after edge R+2, so the first instruction or fill can be taken at edge
+R+3, and it is carried out normally. Vector registers, accumulators and the
+window contents are not cleared by reset and are undefined after power-up.
+The configuration registers return to their reset values.
 
 ``rst_n`` is also the ARESETn of the interconnect port for this master, so
 the interconnect forgets an unfinished burst at the same time, and no burst
@@ -552,7 +555,7 @@ cycles after it leaves reset.
 
 The minimum length of ``rst_n`` is 30 ns, which is three ``ring_clk``
 periods and covers the ring node's two-stage copy of the core reset, as well
-as the 2 + 1 cycles of synchronization and lane registering and the two
+as the three cycles of synchronization and lane registering and the two
 gated clock edges that the core needs (about 5 ns at 1.15 GHz). The minimum
 length of ``ring_rst_n`` is 30 ns too. Both may be asserted together.
 
@@ -613,7 +616,8 @@ answered by a reply with data 0.
      - ISSUED
      - read
      - 0
-     - instructions issued since reset, modulo 2^32
+     - instructions issued since reset, modulo 2^32 (every opcode of the
+       instruction table counts, unknown opcodes do not)
 
 All four registers are core registers, held in the ``clk`` domain. The node
 reaches them through a four-phase request and acknowledge handshake, so an
