@@ -417,3 +417,244 @@ while its domain's reset is asserted, so every gated register sees its
 reset. Bit synchronizers are two flip-flops behind ``sync_bit``. The SRAMs
 sit behind ``window_ram`` and ``regfile_ram``. Flip-flops, latches and clock
 gates are LVT or RVT, never SLVT.
+
+Floorplan
+---------
+
+Both outlines are derived from the first synthesis of each level. The layout
+settings hold the resulting figures, and a floorplan check holds the placed
+design to them.
+
+Lane outline
+~~~~~~~~~~~~
+
+The first synthesis of the lane gave 77,051 cells, 17,832 of them
+flip-flops. We size the core for 62% utilization at placement, counting
+cells, taps and macros over the core area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - area (um2)
+   * - standard cells from synthesis
+     - 11,990
+   * - scan flip-flops in place of plain ones (17,832 x 0.073 um2)
+     - 1,300
+   * - port buffers, taps and repair at placement (allowance)
+     - 780
+   * - 16 ``fakeregfile_64x64`` (8.36 x 28 um)
+     - 3,745
+   * - total
+     - 17,815
+
+At 62% this needs 28,730 um2. With a height of 1.8 times the width the core
+is 126.3 x 227.3 um (2,339 sites by 842 rows), and a margin of 1.08 um makes
+the die 128.5 x 229.5 um. Placed, the lane fills 62.6% of its core.
+
+The vector file fills the north 112.4 um in four columns of four macros.
+Bank b stands in row b, counted from the north edge, and byte group g in
+column g, counted from the west. Columns 0 and 1 face each other across a
+20 um channel, as do columns 2 and 3. The flow reads the side of a macro's
+signal pins from its view and mirrors columns 0 and 2, so that every macro's
+pins face its channel. Columns 0 and 3 stand flush with the core's west and
+east edges, which leaves no short row beside them. The crossbar takes the
+52.9 um between columns 1 and 2, and the MAC, SAD and ALU arrays take the
+south 111 um. Rows are cut 3 um beside each macro and 1.08 um above and
+below it, which keeps the pin sides clear for pin access and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - edge
+     - layers
+     - ports, in order
+     - span (um from the die's corner)
+   * - south
+     - M5
+     - ``load_data`` and ``store_data`` byte by byte from byte 0 in the
+       west, with the controls, ``clk``, ``rst_n``, ``lane_id``, scan and
+       ``sad_partial`` between bytes 15 and 16
+     - 3.0 to 125.5
+   * - west
+     - M4, M6 in turn
+     - ``west_in`` and ``west_out`` byte by byte
+     - 78.1 to 113.1
+   * - east
+     - M4, M6 in turn
+     - ``east_out`` and ``east_in`` byte by byte
+     - 78.1 to 113.1
+
+The exchange pins stand just below the vector file, level with the
+shuffle's operand stage. Each bit of the east edge lies at the height and on
+the layer of the same bit of the neighbour's west edge, so the exchange
+crosses the channel between lanes in straight wires.
+
+Top outline
+~~~~~~~~~~~
+
+The top is built around four lanes of 128.5 x 229.5 um in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size (um)
+     - contents
+   * - west column
+     - 60.0
+     - host interface, queue, issue, ring node
+   * - lanes and channels
+     - 4 x 128.5 + 3 x 11.9
+     - ``u_lane0`` to ``u_lane3``, west to east
+   * - east column
+     - 44.0
+     - result stream
+   * - band along the south
+     - 90.1
+     - window macros, rotator, load multiplexers, SAD reduction, broadcast
+   * - north strip
+     - 10.0
+     - AXI register slices
+
+The core is 653.9 x 329.7 um and the die 656.1 x 331.8 um, 1.98 times as
+wide as tall. The lanes' corners sit on a grid of 0.432 um across and
+0.192 um up, which keeps the lanes' pins on the top's tracks, so each
+channel is 11.9 um rather than 12. The channels hold no rows, since a row
+piece under 14 um would get no tap, and carry wires only.
+
+The window macros stand in four pairs along the core's south edge, pair k
+under lane k and flush with its sides. Macro 2k is mirrored so that its pins
+face east, and macro 2k+1 faces west, which leaves a 62 um channel between
+them for the fill capture registers. The fill bits 256k to 256k+255 enter on
+the south edge within that channel, and ``clk`` and the fill controls enter
+in the middle of the south edge, between the pairs under lanes 1 and 2.
+
+Both result buffers are fed from the SAD reduction in the band and leave on
+a side edge. Each is held in a 24 um wide region at the south end of its
+column, beside the band and its pins, and the ``host_res_`` and ``res_``
+pins stand on the west and east edges at the band's height. Without these
+regions the placer pulled the output registers 0.2 to 0.5 mm away from
+their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - layers
+     - ports, from south to north or west to east
+   * - west
+     - M4, M6
+     - ``host_res_``, ``host_op_``, resets, ``test_mode`` and scan, ring
+   * - north
+     - M5
+     - AXI address and response channels over the west column, then
+       ``axi_rdata`` and ``axi_wdata`` byte by byte over the lanes with the
+       data handshakes in the middle, then ``axi_wstrb``
+   * - east
+     - M4, M6
+     - ``res_``, beside the band
+   * - south
+     - M5
+     - the fill bits of each pair under it, ``clk`` and the fill controls
+       in the middle
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - both
+     - M1, M2
+     - rails along the rows
+   * - lane
+     - M5
+     - 0.12 um every 10.8 um, and every 4 um over each macro
+   * - lane
+     - M6
+     - 0.288 um every 10.8 um, the lane's supply pins
+   * - top
+     - M5, M6
+     - as in the lane, outside the lanes, and M5 every 5.4 um over each
+       window macro
+   * - top
+     - M7
+     - 0.544 um every 21.6 um, joined to the lanes' M6 straps
+   * - top
+     - M8, M9
+     - 1.6 um every 25 um, the M9 straps being the top's supply pins
+
+The macros' supply pins run across them on M4 and are joined by the M5
+straps above them. The vias between M6 and M7 are spaced 0.078 um and
+those between M8 and M9 0.114 um, as the kit's via spacing rules need.
+
+Tracks across the lane boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the lanes only M7 is free for signals, so every wire from one lane's
+column to another's runs in the band. Above the window macros (43.3 um) the
+band offers about 22 tracks per um on M2, 21 on M4 and 14.5 on M6 once the
+rails and straps are taken off. Over the macros (46.8 um) only M6 runs
+across. That gives about 3,170 horizontal tracks at each lane boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - nets with a pin in the band that span it
+     - share of the tracks
+   * - lane 0 to lane 1
+     - 1,413
+     - 45%
+   * - lane 1 to lane 2
+     - 2,820
+     - 89%
+   * - lane 2 to lane 3
+     - 1,386
+     - 44%
+
+The count is an upper bound, since some of these nets could also route
+through the north strip. The global route of the placed top leaves 3 gcell
+edges short by one track, all at the pin side of the west window macro
+under lane 2, and uses 14% of the signal tracks on M2 to M7.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+These figures are at the slow corner with ideal clocks, the scan flip-flops
+and clock gates in place, 5% derates and 25 ps of setup uncertainty, on
+wires estimated from the placement. The macros of both levels have a
+typical view only, and the top reads the lane as a timing model of its
+placed layout, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - utilization
+     - worst setup slack
+     - total negative slack
+     - SLVT share
+   * - lane
+     - 62.6% of the core
+     - +41.6 ps
+     - 0
+     - 11.8%
+   * - top
+     - 65% of the core, lanes included
+     - -114.4 ps
+     - -1.83 ns
+     - 6.2%
+
+The top's worst paths run from ``scan_in`` to the scan inputs of lanes 2 and
+3, 500 to 650 um from the west edge, which carry data only in shift mode.
+The worst functional paths are the AXI read capture (-62.6 ps), the AXI
+write data outputs (-55.3 ps), the issue record (-51.4 ps, 627 ps of logic)
+and ``axi_rready`` (-31.7 ps). The AXI registers sit 250 to 400 um from
+their pins.

@@ -1,0 +1,100 @@
+# Cluny-VDSP build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+SYNTH_DIR := build/synth
+LANE_NETLIST := $(SYNTH_DIR)/vdsp_lane/vdsp_lane.v
+TOP_NETLIST := $(SYNTH_DIR)/vdsp_top/vdsp_top.v
+
+# The layout is timed in the functional mode.
+LANE_SDC := flow/sdc/vdsp_lane_func.sdc
+TOP_SDC := flow/sdc/vdsp_top_func.sdc
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/layout.mk
+
+RTL := $(wildcard rtl/*/*.sv)
+BENCH := $(wildcard tb/*.sv)
+
+.PHONY: all synth synth-lane synth-top sim check check-netlists signoff-design signoff-bench \
+        signoff-early signoff-lane signoff-top signoff clean-synth
+
+all: synth
+
+# do-not-use cells
+$(SYNTH_DIR)/dont_use.txt: scripts/banned_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/banned_cells.py --names > $@.tmp
+	mv $@.tmp $@
+
+# Synthesis reads the design files in their order, without the macros' models.
+$(SYNTH_DIR)/%/files.txt: designs/%.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $< > $@
+
+# synthesis
+$(LANE_NETLIST): $(SYNTH_DIR)/dont_use.txt $(SYNTH_DIR)/vdsp_lane/files.txt tools/synth.tcl \
+                 flow/sdc/vdsp_lane_func.sdc $(RTL)
+	$(call synthesize,lane)
+
+# The top is built with the lane as a black box, or against the lane's Liberty view
+# where LANE_LIB names one (make synth-top LANE_LIB=build/vdsp_lane/vdsp_lane.lib).
+LANE_LIB ?=
+$(TOP_NETLIST): $(SYNTH_DIR)/dont_use.txt $(SYNTH_DIR)/vdsp_top/files.txt tools/synth.tcl \
+                flow/sdc/vdsp_top_func.sdc $(RTL) $(LANE_LIB)
+	LANE_LIB=$(LANE_LIB) $(call synthesize,top)
+
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+synth: synth-lane synth-top
+
+# bench runs in the simulator, with the period that sign-off adds
+SIM_DIR := build/sim
+$(SIM_DIR)/files.f: designs/vdsp_top.json $(RTL) $(BENCH)
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sorted(set(sys.argv[2:]) - set(d["files"])) + d["bench"]["files"]))' \
+	    $< $(wildcard rtl/models/*.sv) > $@
+
+sim: $(SIM_DIR)/files.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/vdsp_top.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	    echo "== $$plusargs"; \
+	    $(call simulate,$<,vdsp_tb,$$plusargs +period_ns=0.8695,1) || exit 1; \
+	done
+
+# checks held on every netlist and placement
+check: check-netlists check-floorplan
+
+check-netlists: $(LANE_NETLIST) $(TOP_NETLIST) $(LAYOUT_NETLISTS)
+	$(PYTHON) scripts/banned_cells.py --check $^
+
+# sign-off, by parts and whole
+signoff-design:
+	$(SIGNOFF) run signoff/vdsp_lane.toml --only lock,design --out build/signoff/design-lane
+	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design --out build/signoff/design-top
+
+signoff-bench:
+	$(SIGNOFF) run signoff/vdsp_top.toml --only bench --out build/signoff/bench-top
+
+# The early run takes each level's placed DEF where the layout flow names one, else its
+# synthesized netlist.
+signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/vdsp_lane.toml --early $(or $(LANE_PLACED_DEF),$(LANE_NETLIST)) \
+	    --out build/signoff/early-lane
+	$(SIGNOFF) run signoff/vdsp_top.toml --early $(or $(TOP_PLACED_DEF),$(TOP_NETLIST)) \
+	    --out build/signoff/early-top
+
+signoff-lane:
+	$(SIGNOFF) run signoff/vdsp_lane.toml -j 4
+
+signoff-top: signoff-lane
+	$(SIGNOFF) run signoff/vdsp_top.toml -j 4
+
+signoff: signoff-top
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)

@@ -1,0 +1,327 @@
+# Set-up shared by the layout stages of both levels
+
+# paths and design
+set flow_dir [file normalize [file dirname [info script]]]
+set repo_dir [file dirname $flow_dir]
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set design $::env(DESIGN)
+set build_dir [file normalize $::env(BUILD_DIR)]
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC_FILE)
+source $flow_dir/[string map {vdsp_ ""} $design]_settings.tcl
+
+# kit views
+set lib_dir $platform_dir/lib/NLDM
+set site_name asap7sc7p5t
+set vt_tags {R L SL}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+proc read_views {} {
+  global platform_dir lib_dir vt_tags slow_libs macro_cells block_views
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach cell $macro_cells {
+    read_lef $platform_dir/lef/$cell.lef
+  }
+  foreach {lef lib} $block_views {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  foreach cell $macro_cells {
+    read_liberty $lib_dir/$cell.lib
+  }
+  foreach {lef lib} $block_views {
+    read_liberty $lib
+  }
+}
+
+# wire parasitics
+# Clock nets are estimated on M5 rather than with the platform's average,
+# which is nearly three times M5's resistance.
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# stage database
+proc load_stage {stage} {
+  global build_dir sdc_file
+  read_views
+  read_db $build_dir/$stage.odb
+  read_sdc $sdc_file
+  set_wire_parasitics
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Hooks hold the router's own commands, so that the stages stay within
+# OpenROAD's. A hook that is not there is skipped.
+proc run_hook {name} {
+  global repo_dir
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set hook_dir $::env(LAYOUT_HOOKS)
+  } else {
+    set hook_dir $repo_dir/tools/hooks
+  }
+  set hook $hook_dir/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook $name"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# do-not-use cells
+# The list is that of every cell that no netlist of ours may hold.
+proc read_dont_use {} {
+  global build_dir
+  set names {}
+  set listing $build_dir/dont_use.txt
+  if {![file exists $listing]} {
+    error "missing $listing, the do-not-use list of the cell ban"
+  }
+  set stream [open $listing]
+  foreach name [split [read $stream] "\n"] {
+    if {[string trim $name] ne ""} {
+      lappend names [string trim $name]
+    }
+  }
+  close $stream
+  return $names
+}
+
+# geometry helpers
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc masters_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Returns west or east: the side of a master's outline nearest to the
+# centre of its signal pins, as drawn in R0.
+proc signal_pin_side {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "$master_name has no signal pins"
+  }
+  if {$sum / $count < [$master getWidth] / 2.0} {
+    return west
+  }
+  return east
+}
+
+# The orientation that turns a master's pin side to face the given side.
+proc orientation_facing {master_name side} {
+  if {[signal_pin_side $master_name] eq $side} {
+    return R0
+  }
+  return MY
+}
+
+proc place_fixed_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# The side of a placed macro that carries its signal pins.
+proc pin_side {inst} {
+  set master_side [signal_pin_side [[$inst getMaster] getName]]
+  if {[$inst getOrient] in {R0 MX}} {
+    return $master_side
+  }
+  return [expr {$master_side eq "west" ? "east" : "west"}]
+}
+
+# pin orders
+# A pin file holds sections. A line "edge SIDE LAYERS FROM TO" opens one, and
+# the ports that follow, in order, are spread evenly from FROM to TO microns
+# along that die edge (west to east, or south to north), taking the layers in
+# turn. FROM and TO are Tcl expressions over the floorplan's variables. A bus
+# is written NAME[FIRST:LAST] and expands in the order written.
+proc read_pin_file {path} {
+  set sections {}
+  set stream [open $path]
+  set current {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "edge"} {
+      if {$current ne ""} {
+        lappend sections $current
+      }
+      lassign $line keyword side layers from to
+      set from [uplevel #0 [list expr $from]]
+      set to [uplevel #0 [list expr $to]]
+      set current [list $side [split $layers ","] $from $to {}]
+      continue
+    }
+    if {$current eq ""} {
+      error "$path: ports before the first edge line"
+    }
+    set ports [lindex $current 4]
+    foreach word $line {
+      if {[regexp {^(.+)\[(\d+):(\d+)\]$} $word -> name first last]} {
+        set step [expr {$first >= $last ? -1 : 1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+          lappend ports "$name\[$bit\]"
+        }
+      } else {
+        lappend ports $word
+      }
+    }
+    lset current 4 $ports
+  }
+  if {$current ne ""} {
+    lappend sections $current
+  }
+  close $stream
+  return $sections
+}
+
+proc place_pin_file {path} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set placed 0
+  foreach section [read_pin_file $path] {
+    lassign $section side layers from to ports
+    set count [llength $ports]
+    set layer_count [llength $layers]
+    set pitch [expr {($to - $from) / double(max($count - 1, 1))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set port [lindex $ports $index]
+      if {[$block findBTerm $port] eq "NULL"} {
+        error "$path: no port $port"
+      }
+      set layer [lindex $layers [expr {$index % $layer_count}]]
+      set along [expr {$from + $index * $pitch}]
+      switch $side {
+        south {set location [list $along [microns [$die yMin]]]}
+        north {set location [list $along [microns [$die yMax]]]}
+        west {set location [list [microns [$die xMin]] $along]}
+        east {set location [list [microns [$die xMax]] $along]}
+      }
+      place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+      incr placed
+    }
+  }
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "$path places no pin for [llength $missing] ports: [lrange $missing 0 9]"
+  }
+  puts "placed $placed pins from [file tail $path]"
+}
+
+# reports
+proc report_stage {stage} {
+  global report_dir
+  set path $report_dir/$stage.rpt
+  close [open $path w]
+  foreach command {
+    {report_design_area}
+    {report_worst_slack -max}
+    {report_tns}
+    {report_wns}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+    {report_vt_share}
+  } {
+    tee -file $path -append $command
+  }
+}
+
+proc report_vt_share {} {
+  set counts [dict create R 0 L 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> tag]} {
+      dict incr counts $tag
+      incr total
+    }
+  }
+  foreach tag {L R SL} {
+    sta::report_line [format "cells %-2s %7d  %5.1f%%" $tag [dict get $counts $tag] \
+                      [expr {100.0 * [dict get $counts $tag] / max($total, 1)}]]
+  }
+}

@@ -1,0 +1,54 @@
+# Lane partition settings, by stage
+
+# views
+set macro_cells {fakeregfile_64x64}
+set block_views {}
+
+# floorplan
+# 2339 sites by 842 rows give a core of 126.3 x 227.3 um (1:1.80).
+set core_sites 2339
+set core_rows 842
+set core_margin 1.08
+set pin_file $flow_dir/pins/vdsp_lane.pins
+
+# vector file macros
+# Bank b of column g stands in row b of column g, counted from the north
+# edge down. The indices are the first and second bracketed numbers of the
+# instance name, in the order given here.
+set regfile_cell fakeregfile_64x64
+set regfile_index_order {bank column}
+set regfile_channel 20.0
+set regfile_stack_gap 0.1
+
+# Rows are cut 3 um from the sides of a macro, which leaves room for the
+# pins' access on the side that carries them, and 1.08 um above and below.
+set macro_halo_x 3.0
+set macro_halo_y 1.08
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_enable_port scan_en
+set scan_skip_patterns {}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.0
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m6_strap_offset 2.0
+set regfile_strap_width 0.12
+set regfile_strap_pitch 4.0
+set regfile_strap_offset 1.0
+
+# placement
+set place_density 0.66
+set setup_margin 0.0

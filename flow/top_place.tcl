@@ -1,0 +1,29 @@
+# Top placement: timing-driven global placement, repair and legal placement
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_pdn
+set_dont_use [read_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+run_hook top_global_place
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# timing repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_place
+run_hook top_place
+save_stage 4_place
+write_verilog $build_dir/4_place.v

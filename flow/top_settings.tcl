@@ -1,0 +1,83 @@
+# Top level settings, by stage
+
+# views
+set lane_cell vdsp_lane
+set macro_cells {fakeram7_64x256}
+set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/$lane_cell.lib]
+
+# floorplan
+# The outline follows from the lane's size: the west column, four lanes
+# with their channels and the east column across, and the band, a lane and
+# the north strip up.
+set core_margin 1.08
+set west_column 60.0
+set east_column 44.0
+set south_band 90.0
+set north_strip 10.0
+set lane_channel 12.0
+set pin_file $flow_dir/pins/vdsp_top.pins
+
+# Lanes sit on a grid that keeps their pins on the top's tracks.
+set lane_grid_x 0.432
+set lane_grid_y 0.192
+
+# window macros
+# Pair k stands under lane k. The indices of pair and half are the first
+# and second bracketed numbers of the instance name.
+set window_cell fakeram7_64x256
+
+# Rows are cut 3 um from the sides of a macro, which leaves room for the
+# pins' access on the side that carries them, and 1.08 um above and below.
+set macro_halo_x 3.0
+set macro_halo_y 1.08
+
+# placement regions
+# Both result buffers are fed from the SAD reduction in the band and leave
+# on a side edge, so each is held in its column's south end, beside the
+# band and its pins. Left to itself, the placer pulled their output
+# registers 0.2 to 0.5 mm away from the pins. Boxes are Tcl expressions
+# over the floorplan.
+set result_region_width 24.0
+set placement_regions {
+  host_result_corner {$core_margin $core_margin {$core_margin + $result_region_width} {$lane_y0 - $macro_halo_y}}
+    {u_host_result.*}
+  result_corner {{$core_x1 - $result_region_width} $core_margin $core_x1 {$lane_y0 - $macro_halo_y}}
+    {u_res_result.*}
+}
+
+# taps
+# Row pieces under 14 um, as in the channels between lanes, get no tap and
+# are dropped, so those channels carry wires only.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 14.0
+
+# scan
+set scan_enable_port scan_en
+set scan_skip_patterns {*reset_sync.stage*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.0
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m6_strap_offset 2.0
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set m7_strap_offset 5.0
+set mesh_width 1.6
+set mesh_pitch 25.0
+set mesh_offset 6.0
+set window_strap_width 0.12
+set window_strap_pitch 5.4
+set window_strap_offset 1.0
+
+# placement
+set place_density 0.62
+set setup_margin 0.0

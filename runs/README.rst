@@ -1,0 +1,52 @@
+Runs
+====
+
+``runs.csv`` holds one row for each level of each run that we keep, and the
+records beside it tell what a run decided. The sign-off command keeps its own
+figures in ``signoff.csv``, which is written only by its ``--record`` option.
+
+Columns
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``run``
+     - name of the run, also the name of its record
+   * - ``level``
+     - ``vdsp_lane`` or ``vdsp_top``
+   * - ``stage``
+     - the last stage that the run reached
+   * - ``cells``
+     - standard cells, without macros and without the lanes at the top
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total negative setup slack at SS in the functional mode
+   * - ``hold_ps``
+     - worst hold slack over the corners that were timed
+   * - ``overflow``
+     - global routing overflow
+   * - ``drc``
+     - detailed routing violations
+   * - ``area_um2``
+     - standard cell area, without macros
+
+An empty field was not measured at that stage. Synthesis gives the worst
+slack of its own layout estimate (ideal clock, wires by placement estimate)
+and no total or hold figure, so its rows carry the worst slack alone.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - subject
+   * - ``first_synthesis.rst``
+     - cell counts per unit at both levels, the do-not-use list, the worst
+       paths and the choice of ``LANE_BYTES``
+   * - ``early_constraints.rst``
+     - the early sign-off runs that set the port entries of both
+       configurations
