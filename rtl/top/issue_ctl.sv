@@ -108,6 +108,18 @@ module issue_ctl (
     return record[offset];
   endfunction
 
+  // Mask bit of a thermometer claim that frees at offset + m, from the
+  // cumulative choice of m.
+  function automatic logic upto_at(input logic [3:0] upto, input int index);
+    if (index < 0) begin
+      return 1'b0;
+    end
+    if (index > MAX_READ_DELAY) begin
+      return 1'b1;
+    end
+    return upto[index];
+  endfunction
+
   // scoreboard state
   logic [REGS:0][PRODUCER_SPAN-1:0] producer_q;
   logic [REGS-1:0]                  lock_q;
@@ -128,7 +140,7 @@ module issue_ctl (
   logic [3:0][UNIT_SPAN-1:0]     unit_mask;
   logic [READOUT_SPAN-1:0]          readout_mask;
   logic [LOAD_PORT_SPAN-1:0]        load_port_mask;
-  logic                             drain_claim;
+  logic                             drain_take;
   logic [DRAIN_BITS-1:0]            drain_offset;
 
   // other registered state
@@ -456,6 +468,20 @@ module issue_ctl (
     end
   end
 
+  // Cumulative choice. Bit t is set when the chosen m is t or less, which
+  // is the OR of all passing pairs up to t and needs no priority chain. The
+  // thermometer claims below are built from it.
+  logic [3:0] max_upto;
+
+  always_comb begin
+    for (int t = 0; t <= MAX_READ_DELAY; t++) begin
+      max_upto[t] = 1'b0;
+      for (int m = 0; m <= t; m++) begin
+        max_upto[t] |= max_any[m];
+      end
+    end
+  end
+
   assign delay1 = {delay1_hot[3] || delay1_hot[2], delay1_hot[3] || delay1_hot[1]};
   assign delay2 = {delay2_hot[3] || delay2_hot[2], delay2_hot[3] || delay2_hot[1]};
   assign delay_max = {max_hot[3] || max_hot[2], max_hot[3] || max_hot[1]};
@@ -514,9 +540,16 @@ module issue_ctl (
   logic       store_ok;
   logic       chunk_first;
   logic       issue;
+  logic       load_grant_idle;
+  logic       store_grant_idle;
   logic       load_grant;
   logic       store_grant;
 
+  logic       load_last;
+  logic       store_last;
+
+  assign load_last = load_count_q == 3'(LAST_CHUNK);
+  assign store_last = store_count_q == 3'(LAST_CHUNK);
   assign load_frame = axi_load_reg[1:0] + axi_load_chunk[1:0] + 2'd1;
   assign store_frame = axi_store_reg[1:0] + axi_store_chunk[1:0];
 
@@ -530,8 +563,10 @@ module issue_ctl (
 
   assign chunk_first = (load_starved && load_ok) || (store_starved && store_ok);
   assign issue = head_ok && !chunk_first;
-  assign load_grant = load_ok && !issue && (load_starved || !(store_starved && store_ok));
-  assign store_grant = store_ok && !issue && !load_grant;
+  assign load_grant_idle = load_ok && (load_starved || !(store_starved && store_ok));
+  assign store_grant_idle = store_ok && !load_grant_idle;
+  assign load_grant = load_grant_idle && !issue;
+  assign store_grant = store_grant_idle && !issue;
   assign pop = head_valid && (issue || !is_known);
 
   // scoreboard claims
@@ -567,12 +602,8 @@ module issue_ctl (
   assign producer_reg = writes_acc ? 6'(REGS) : {1'b0, vd};
 
   always_comb begin
-    producer_mask = '1;
-    for (int m = 0; m <= MAX_READ_DELAY; m++) begin
-      if (max_hot[m]) begin
-        producer_mask &= write_late ? PRODUCER_SPAN'(free_from(WRITE_OFFSET_SHUFFLE + m))
-                                    : PRODUCER_SPAN'(free_from(WRITE_OFFSET_ALU + m));
-      end
+    for (int k = 0; k < PRODUCER_SPAN; k++) begin
+      producer_mask[k] = upto_at(max_upto, k - (write_late ? WRITE_OFFSET_SHUFFLE : WRITE_OFFSET_ALU));
     end
   end
 
@@ -580,8 +611,8 @@ module issue_ctl (
   always_comb begin
     for (int r = 0; r < REGS; r++) begin
       lock_set[r] = issue && (is_load || is_store) && lock_head_reg == 5'(r);
-      lock_clear[r] = (load_grant && load_count_q == 3'(LAST_CHUNK) && axi_load_reg == 5'(r))
-                      || (store_grant && store_count_q == 3'(LAST_CHUNK) && axi_store_reg == 5'(r));
+      lock_clear[r] = (load_grant && load_last && axi_load_reg == 5'(r))
+                      || (store_grant && store_last && axi_store_reg == 5'(r));
     end
   end
 
@@ -594,12 +625,9 @@ module issue_ctl (
   assign stream_unit[SU_SHUFFLE] = is_shuffle;
 
   always_comb begin
-    unit_mask = '1;
     for (int u = 0; u < 4; u++) begin
-      for (int m = 0; m <= MAX_READ_DELAY; m++) begin
-        if (issue && stream_unit[u] && max_hot[m]) begin
-          unit_mask[u] = UNIT_SPAN'(free_from(READ_OFFSET + LAST_CHUNK + m));
-        end
+      for (int k = 0; k < UNIT_SPAN; k++) begin
+        unit_mask[u][k] = !(issue && stream_unit[u]) || upto_at(max_upto, k - READ_OFFSET - LAST_CHUNK);
       end
     end
   end
@@ -632,7 +660,27 @@ module issue_ctl (
     end
   end
 
-  assign drain_claim = (issue && (writes_bank || writes_acc || is_sad)) || load_grant || store_grant;
+  // The count takes a claim's offset only where it passes what is left, and
+  // each possible offset is compared before the choice is known.
+  logic [DRAIN_BITS-1:0] drain_left;
+  logic [3:0]            drain_beyond;
+  logic                  drain_beyond_load;
+  logic                  drain_beyond_store;
+  logic                  drain_unit;
+
+  assign drain_left = (drain_q == '0) ? '0 : drain_q - 1'b1;
+  assign drain_beyond_load = DRAIN_BITS'(CHUNK_WRITE_OFFSET) > drain_left;
+  assign drain_beyond_store = DRAIN_BITS'(CHUNK_READ_OFFSET) > drain_left;
+  assign drain_unit = writes_bank || writes_acc || is_sad;
+
+  always_comb begin
+    for (int m = 0; m <= MAX_READ_DELAY; m++) begin
+      drain_beyond[m] = drain_by_delay[m] > drain_left;
+    end
+  end
+
+  assign drain_take = (issue && drain_unit && (|(max_hot & drain_beyond)))
+                      || (load_grant && drain_beyond_load) || (store_grant && drain_beyond_store);
 
   always_comb begin
     drain_offset = DRAIN_BITS'(CHUNK_READ_OFFSET);
@@ -649,16 +697,27 @@ module issue_ctl (
   // head records and decode for the next cycle
   // A head that stays sees no issue, so only its locks can change. A new
   // head takes the follower's records with this cycle's claims applied, and
-  // its decode.
+  // its decode. The issue arrives too late in the cycle to select among
+  // whole records, so we register the follower's records, the staying
+  // records and a few bits of the choice, and select after the flip-flops.
   logic [4:0]                    follow_vd;
   logic [4:0]                    follow_vs1;
   logic [4:0]                    follow_vs2;
   logic [2:0][4:0]               follow_reg;
   logic [2:0][4:0]               stay_reg;
-  logic [2:0][PRODUCER_SPAN-1:0] record_q;
-  logic [2:0]                    record_lock_q;
-  logic [2:0][PRODUCER_SPAN-1:0] record_next;
-  logic [2:0]                    record_lock_next;
+  logic [2:0][PRODUCER_SPAN-1:0] record;
+  logic [2:0]                    record_lock;
+  logic [2:0][PRODUCER_SPAN-1:0] follow_record_q;
+  logic [2:0][PRODUCER_SPAN-1:0] stay_record_q;
+  logic [2:0][PRODUCER_SPAN-1:0] claim_q;
+  logic [2:0]                    follow_lock_q;
+  logic [2:0]                    stay_lock_q;
+  logic [2:0]                    record_move_q;
+  logic [2:0][PRODUCER_SPAN-1:0] follow_record;
+  logic [2:0][PRODUCER_SPAN-1:0] claim;
+  logic [2:0]                    follow_lock_next;
+  logic [2:0]                    stay_lock_next;
+  logic                          head_leaves;
   logic                          head_moves;
 
   assign follow_vd = follow_insn[VD_LSB+4:VD_LSB];
@@ -666,56 +725,76 @@ module issue_ctl (
   assign follow_vs2 = follow_insn[VS2_LSB+4:VS2_LSB];
   assign follow_reg = {follow_vd, follow_vs2, follow_vs1};
   assign stay_reg = {vd, vs2, vs1};
-  assign head_moves = !head_valid || pop;
+  assign head_leaves = !head_valid || !is_known;
+  assign head_moves = head_leaves || issue;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      logic [PRODUCER_SPAN-1:0] follow_record;
-      logic                     follow_lock;
-      logic                     stay_lock;
+      logic follow_lock;
+      logic follow_clear;
+      logic stay_clear;
 
-      follow_record = {1'b1, producer_q[follow_reg[i]][PRODUCER_SPAN-1:1]};
-      if (producer_write && !writes_acc && vd == follow_reg[i]) begin
-        follow_record &= producer_mask;
+      // Cleared bits of the follower's record are those of an issued
+      // destination claim on the same register.
+      follow_record[i] = {1'b1, producer_q[follow_reg[i]][PRODUCER_SPAN-1:1]};
+      claim[i] = '0;
+      if (issue && writes_bank && vd == follow_reg[i]) begin
+        claim[i] = ~producer_mask;
       end
+
+      // Chunk grants come only without an issue, and a lock is taken only
+      // with one.
       follow_lock = lock_q[follow_reg[i]];
-      stay_lock = record_lock_q[i];
-      if ((load_grant && load_count_q == 3'(LAST_CHUNK) && axi_load_reg == follow_reg[i])
-          || (store_grant && store_count_q == 3'(LAST_CHUNK) && axi_store_reg == follow_reg[i])) begin
-        follow_lock = 1'b0;
+      follow_clear = (load_grant_idle && load_last && axi_load_reg == follow_reg[i])
+                     || (store_grant_idle && store_last && axi_store_reg == follow_reg[i]);
+      stay_clear = (load_grant_idle && load_last && axi_load_reg == stay_reg[i])
+                   || (store_grant_idle && store_last && axi_store_reg == stay_reg[i]);
+      if (issue) begin
+        follow_lock_next[i] = follow_lock || ((is_load || is_store) && lock_head_reg == follow_reg[i]);
+      end else begin
+        follow_lock_next[i] = follow_lock && !follow_clear;
       end
-      if ((load_grant && load_count_q == 3'(LAST_CHUNK) && axi_load_reg == stay_reg[i])
-          || (store_grant && store_count_q == 3'(LAST_CHUNK) && axi_store_reg == stay_reg[i])) begin
-        stay_lock = 1'b0;
-      end
-      if (issue && (is_load || is_store) && lock_head_reg == follow_reg[i]) begin
-        follow_lock = 1'b1;
-      end
-      record_next[i] = head_moves ? follow_record : {1'b1, record_q[i][PRODUCER_SPAN-1:1]};
-      record_lock_next[i] = head_moves ? follow_lock : stay_lock;
+      stay_lock_next[i] = record_lock[i] && !stay_clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_q <= '1;
-      record_lock_q <= '0;
+      follow_record_q <= '1;
+      stay_record_q <= '1;
+      claim_q <= '0;
+      follow_lock_q <= '0;
+      stay_lock_q <= '0;
+      record_move_q <= '0;
       head_q <= '0;
     end else begin
-      record_q <= record_next;
-      record_lock_q <= record_lock_next;
+      for (int i = 0; i < 3; i++) begin
+        follow_record_q[i] <= follow_record[i];
+        stay_record_q[i] <= {1'b1, record[i][PRODUCER_SPAN-1:1]};
+      end
+      claim_q <= claim;
+      follow_lock_q <= follow_lock_next;
+      stay_lock_q <= stay_lock_next;
+      record_move_q <= {3{head_moves}};
       if (head_moves) begin
         head_q <= decode(follow_insn);
       end
     end
   end
 
-  assign source1_record = record_q[0];
-  assign source2_record = record_q[1];
-  assign dest_record = record_q[2];
-  assign source1_lock = record_lock_q[0];
-  assign source2_lock = record_lock_q[1];
-  assign dest_lock = record_lock_q[2];
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      record[i] = record_move_q[i] ? follow_record_q[i] & ~claim_q[i] : stay_record_q[i];
+      record_lock[i] = record_move_q[i] ? follow_lock_q[i] : stay_lock_q[i];
+    end
+  end
+
+  assign source1_record = record[0];
+  assign source2_record = record[1];
+  assign dest_record = record[2];
+  assign source1_lock = record_lock[0];
+  assign source2_lock = record_lock[1];
+  assign dest_lock = record_lock[2];
 
   scoreboard #(
     .PRODUCER_SPAN(PRODUCER_SPAN),
@@ -738,7 +817,7 @@ module issue_ctl (
     .unit_mask(unit_mask),
     .readout_mask(readout_mask),
     .load_port_mask(load_port_mask),
-    .drain_claim(drain_claim),
+    .drain_take(drain_take),
     .drain_offset(drain_offset),
     .producer_q(producer_q),
     .lock_q(lock_q),

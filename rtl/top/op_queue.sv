@@ -25,6 +25,7 @@ module op_queue (
   logic [2:0]  write_pointer_q;
   logic [2:0]  ring_count_q;
   logic        ring_empty_q;
+  logic [31:0] front_insn_q;
   logic        head_valid_q;
   logic [31:0] head_insn_q;
   logic [63:0] head_scalar_q;
@@ -40,8 +41,10 @@ module op_queue (
   logic [2:0]  write_pointer_next;
 
   // The instruction that follows the head goes to the issue logic, which
-  // prepares the head's decode and scoreboard records from it.
-  assign follow_insn_next = ring_empty ? in_insn : ring_insn[read_pointer_q];
+  // prepares the head's decode and scoreboard records from it. It comes from
+  // the front register, a copy of the ring entry at the read pointer, so the
+  // ring's read multiplexer stays off the issue logic's paths.
+  assign follow_insn_next = ring_empty ? in_insn : front_insn_q;
 
   assign head_free = !head_valid_q || pop;
   assign ring_empty = ring_empty_q;
@@ -62,6 +65,20 @@ module op_queue (
         ring_scalar[i] <= in_scalar;
       end
     end
+  end
+
+  // front register
+  // Both the entry at the current and at the next read pointer are formed
+  // with this cycle's write applied, and the pop selects between them last.
+  logic [31:0] front_stay;
+  logic [31:0] front_advance;
+
+  assign front_stay = (in_valid && write_pointer_q == read_pointer_q) ? in_insn : front_insn_q;
+  assign front_advance = (in_valid && write_pointer_q == read_pointer_next) ? in_insn
+                                                                            : ring_insn[read_pointer_next];
+
+  always_ff @(posedge clk) begin
+    front_insn_q <= take_ring ? front_advance : front_stay;
   end
 
   // pointers and count
@@ -118,6 +135,7 @@ module op_queue (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(ring_push && ring_count_q == 3'(RING_DEPTH) && !take_ring));
+      assert (ring_empty || front_insn_q == ring_insn[read_pointer_q]);
     end
   end
 

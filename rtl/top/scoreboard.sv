@@ -28,7 +28,7 @@ module scoreboard #(
   input  logic [3:0][UNIT_SPAN-1:0]                    unit_mask,
   input  logic [READOUT_SPAN-1:0]                      readout_mask,
   input  logic [LOAD_PORT_SPAN-1:0]                    load_port_mask,
-  input  logic                                         drain_claim,
+  input  logic                                         drain_take,
   input  logic [DRAIN_BITS-1:0]                        drain_offset,
 
   output logic [vdsp_pkg::REGS:0][PRODUCER_SPAN-1:0]   producer_q,
@@ -98,18 +98,15 @@ module scoreboard #(
   end
 
   // Drain count, cycles until the last event of everything in flight. Only
-  // FENCE reads it, as a whole, so it is a plain count.
-  logic [DRAIN_BITS-1:0] drain_left;
-
-  assign drain_left = (drain_q == '0) ? '0 : drain_q - 1'b1;
-
+  // FENCE reads it, as a whole, so it is a plain count. The issue logic
+  // decides whether a claim outlasts the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_q <= '0;
-    end else if (drain_claim && drain_offset > drain_left) begin
+    end else if (drain_take) begin
       drain_q <= drain_offset;
-    end else begin
-      drain_q <= drain_left;
+    end else if (drain_q != '0) begin
+      drain_q <= drain_q - 1'b1;
     end
   end
 
