@@ -1,8 +1,9 @@
 // AXI read data path, read staging and load chunk delivery
-// Read beats are captured at the north pins and paired into the chunks of a
-// two-chunk staging buffer. Each complete chunk is offered to the issue logic
-// in order, and a granted chunk is copied into the load output register so
-// that it reaches the rotator during the fifth cycle after its decision cycle.
+// Read beats are captured at the north pins, pass a relay register on their
+// way south, and are paired into the chunks of a two-chunk staging buffer in
+// the band. Each complete chunk is offered to the issue logic in order, and a
+// granted chunk is copied into the load output register so that it reaches
+// the rotator during the fifth cycle after its decision cycle.
 module axi_read (
   input  logic          clk,
   input  logic          rst_n,
@@ -44,19 +45,24 @@ module axi_read (
   logic         capture_clk;
   logic         beat_in;
 
-  // beat accounting
+  // relay towards the band
+  logic [511:0] relay_q;
+  logic         relay_clk;
+  logic [3:0]   stage_write_q;
+
+  // beat accounting and ready planning
   logic [3:0]   beat_index_q;
   logic [2:0]   occupied_q;
   logic [2:0]   occupied_next;
-  logic         dispatch_q;
   logic [6:0]   pending_q;
   logic [6:0]   pending_next;
   logic [3:0]   room;
-  logic         expect_more;
-  logic         rready_next;
+  logic [3:0]   claimed;
+  logic         ready_plan_q;
+  logic         ready_copy_q;
+  logic         ready_plan_next;
 
   // staging, half h = {slot, beat parity}
-  logic [3:0]   armed_q;
   logic [511:0] stage [4];
   logic [4:0]   slot_reg_q [2];
   logic [2:0]   slot_chunk_q [2];
@@ -105,37 +111,58 @@ module axi_read (
   assign beat_in = rvalid_q & rready_last_q;
   assign copy = copy_pipe_q[2];
 
-  // Ready is raised while beats are expected and there is room for the beat
-  // that may arrive at the next edge and for the one still unseen from this
-  // edge. A chunk that the copy pipeline reads out at either of the next two
-  // edges counts as room, since a beat written at the edge of the copy does
-  // not disturb it.
-  always_comb begin
-    occupied_next = occupied_q + {2'b00, beat_in} - (copy ? 3'd2 : 3'd0);
-    pending_next = pending_q + (dispatch_q ? 7'd16 : 7'd0) - {6'b0, beat_in};
-    room = 4'd4 + (copy_pipe_q[1] ? 4'd2 : 4'd0) + (copy_pipe_q[0] ? 4'd2 : 4'd0);
-    expect_more = dispatch_q || (pending_q > {6'b0, beat_in});
-    rready_next = ({1'b0, occupied_next} + {3'b000, rready_q} < room) && expect_more;
+  // relay
+  clock_gate u_relay_gate (
+    .clk(clk),
+    .enable(beat_in),
+    .scan_en(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_q <= rdata_q;
   end
 
-  // A burst counts one cycle after its dispatch, which is still before its
-  // address can be taken, so ready is never late for its first beat.
+  // The pin's ready is planned two cycles ahead, in the band, and crosses to
+  // the north edge in a register of its own. A beat claims its staging half
+  // when it enters the relay, and every ready already planned counts as a
+  // beat, so the plan leaves room for all of them. A chunk that the copy
+  // reads out at one of the next three edges counts as room, since the beat
+  // planned now reaches the staging one edge after that.
+  always_comb begin
+    occupied_next = occupied_q + {2'b00, beat_in} - (copy ? 3'd2 : 3'd0);
+    pending_next = pending_q + (load_dispatch ? 7'd16 : 7'd0) - {6'b0, beat_in};
+    room = 4'd4 + (copy_pipe_q[1] ? 4'd2 : 4'd0) + (copy_pipe_q[0] ? 4'd2 : 4'd0) + (load_grant ? 4'd2 : 4'd0);
+    claimed = {1'b0, occupied_next} + {3'b000, ready_copy_q} + {3'b000, ready_plan_q};
+    ready_plan_next = (claimed < room) && (pending_next != 7'd0);
+  end
+
+  // The pin's flip-flop drives only the pin and the capture side. The plan
+  // keeps its own copy of the driven ready, so that the two stay at their
+  // own ends of the die.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dispatch_q <= 1'b0;
+      ready_plan_q <= 1'b0;
+      ready_copy_q <= 1'b0;
       rready_q <= 1'b0;
       rready_last_q <= 1'b0;
       beat_index_q <= 4'd0;
       occupied_q <= 3'd0;
       pending_q <= 7'd0;
+      stage_write_q <= 4'd0;
       read_error_q <= 1'b0;
     end else begin
-      dispatch_q <= load_dispatch;
-      rready_q <= rready_next;
+      ready_plan_q <= ready_plan_next;
+      ready_copy_q <= ready_plan_q;
+      rready_q <= ready_plan_q;
       rready_last_q <= rready_q;
       occupied_q <= occupied_next;
       pending_q <= pending_next;
       read_error_q <= beat_in & (rresp_q != 2'b00);
+      for (int h = 0; h < 4; h++) begin
+        stage_write_q[h] <= beat_in && beat_index_q[1:0] == 2'(h);
+      end
       if (beat_in) begin
         beat_index_q <= beat_index_q + 4'd1;
       end
@@ -165,18 +192,6 @@ module axi_read (
     end
   end
 
-  // The gate of each staging half is armed a cycle ahead with the ready that
-  // is being driven, so its enable is one gate after the captured valid.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed_q <= 4'd0;
-    end else begin
-      for (int h = 0; h < 4; h++) begin
-        armed_q[h] <= rready_q && (beat_index_q[1:0] + {1'b0, beat_in} == 2'(h));
-      end
-    end
-  end
-
   // staging halves
   for (genvar h = 0; h < 4; h++) begin : g_stage
     logic         stage_clk;
@@ -184,14 +199,14 @@ module axi_read (
 
     clock_gate u_stage_gate (
       .clk(clk),
-      .enable(rvalid_q & armed_q[h]),
+      .enable(stage_write_q[h]),
       .scan_en(scan_en),
       .rst_n(rst_n),
       .gated_clk(stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-      stage_q <= rdata_q;
+      stage_q <= relay_q;
     end
 
     assign stage[h] = stage_q;
@@ -208,6 +223,9 @@ module axi_read (
     end
   end
 
+  // A chunk is offered once its second beat is in the relay, a cycle before
+  // that beat reaches the staging. The copy follows the offer by four cycles
+  // or more, so it always finds the chunk in place.
   always_comb begin
     slot_ready_next = slot_ready_q;
     if (beat_in && beat_index_q[0]) begin
@@ -282,7 +300,7 @@ module axi_read (
     occupied_q <= 3'd4);
   beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !beat_in || pending_q != 7'd0);
-  armed_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !beat_in || armed_q[beat_index_q[1:0]]);
+  stage_one_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(stage_write_q));
 
 endmodule

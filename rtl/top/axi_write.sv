@@ -2,8 +2,9 @@
 // Stores are read from the lanes chunk by chunk as the issue logic grants
 // them, into a two-chunk staging buffer that a chunk enters at the end of the
 // sixth cycle after its decision cycle. A chunk is requested only while the
-// buffer has a place for it. Staged chunks leave as two write beats each once
-// the burst's write address has been sent.
+// buffer has a place for it. Staged chunks leave as two write beats each, once
+// their burst has been dispatched, through a register slice in the band and a
+// second one at the north pins.
 module axi_write (
   input  logic          clk,
   input  logic          rst_n,
@@ -62,6 +63,11 @@ module axi_write (
   logic          drained;
   logic [511:0]  push_data;
   logic          push_last;
+
+  // band slice towards the north edge
+  logic          relay_valid;
+  logic          relay_ready;
+  logic [512:0]  relay_data;
 
   assign fifo_pop = store_grant & (store_chunk_q == 3'd7);
   assign capture = capture_pipe_q[4];
@@ -181,15 +187,32 @@ module axi_write (
 
   assign push_data = drain_half_q ? stage[drain_slot_q][1023:512] : stage[drain_slot_q][511:0];
 
+  // Two slices in a row let the second stand at the north pins with a whole
+  // cycle for its wires from the band. Each takes a stall in its own skid
+  // register, so wready reaches only the north slice.
   axi_slice #(
     .WIDTH(513)
-  ) u_w_slice (
+  ) u_w_relay (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(push_valid),
     .in_ready(push_ready),
     .in_data({push_last, push_data}),
+    .out_valid(relay_valid),
+    .out_ready(relay_ready),
+    .out_data(relay_data)
+  );
+
+  axi_slice #(
+    .WIDTH(513)
+  ) u_w_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(relay_valid),
+    .in_ready(relay_ready),
+    .in_data(relay_data),
     .out_valid(axi_wvalid),
     .out_ready(axi_wready),
     .out_data({axi_wlast, axi_wdata})

@@ -1,14 +1,16 @@
 // Result buffer for one result port, with its output register at the pins
 // The buffer holds DEPTH results, the last of them in the output register
 // and the others in a small ring. A result that finds the buffer empty goes
-// straight to the output register. The issue logic holds one credit for each
-// place, and a credit comes back in the cycle after the port hands out a result.
+// straight to the output register. The ring learns of a move into the output
+// register one cycle late, so the port's ready reaches nothing but the output
+// register, and a credit comes back in the cycle after a result is handed out.
 module result_buffer #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -26,21 +28,31 @@ module result_buffer #(
   logic [WIDTH-1:0]        slot_q [SLOTS];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [POINTER_BITS-1:0] head_pointer;
   logic [COUNT_BITS-1:0]   count_q;
+  logic                    moved_q;
+  logic                    waiting;
   logic                    out_valid_q;
   logic [WIDTH-1:0]        out_data_q;
   logic                    credit_q;
-  logic                    out_free;
   logic                    bypass;
+  logic                    move;
+  logic                    out_load;
   logic                    push;
-  logic                    pop;
+  logic                    out_clk;
 
-  // A result bypasses the ring only into an idle output register, so that the
-  // port's ready never reaches the write path.
-  assign out_free = ~out_valid_q | out_ready;
-  assign bypass = write_valid & ~out_valid_q & (count_q == '0);
+  // The entry moved out at the last edge still counts in the ring until the
+  // ring takes it off in this cycle. Everything here comes from flip-flops.
+  assign head_pointer = !moved_q ? read_pointer_q
+                      : (read_pointer_q == POINTER_BITS'(SLOTS - 1)) ? '0
+                      : read_pointer_q + 1'b1;
+  assign waiting = count_q > COUNT_BITS'(moved_q);
+  assign bypass = write_valid & ~out_valid_q & ~waiting;
   assign push = write_valid & ~bypass;
-  assign pop = out_free & (count_q != '0);
+
+  // the port's ready
+  assign move = waiting & (out_ready | ~out_valid_q);
+  assign out_load = move | bypass;
 
   // ring
   always_ff @(posedge clk) begin
@@ -49,13 +61,11 @@ module result_buffer #(
       read_pointer_q <= '0;
       count_q <= '0;
     end else begin
-      count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(moved_q);
       if (push) begin
         write_pointer_q <= (write_pointer_q == POINTER_BITS'(SLOTS - 1)) ? '0 : write_pointer_q + 1'b1;
       end
-      if (pop) begin
-        read_pointer_q <= (read_pointer_q == POINTER_BITS'(SLOTS - 1)) ? '0 : read_pointer_q + 1'b1;
-      end
+      read_pointer_q <= head_pointer;
     end
   end
 
@@ -68,20 +78,26 @@ module result_buffer #(
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moved_q <= 1'b0;
       out_valid_q <= 1'b0;
       credit_q <= 1'b0;
     end else begin
-      out_valid_q <= pop | bypass | ~out_free;
+      moved_q <= move;
+      out_valid_q <= waiting | bypass | (out_valid_q & ~out_ready);
       credit_q <= out_valid_q & out_ready;
     end
   end
 
-  // The source is chosen by the ring count alone, so that the port's ready
-  // drives only the load enable of the data bits.
-  always_ff @(posedge clk) begin
-    if (pop || bypass) begin
-      out_data_q <= (count_q != '0) ? slot_q[read_pointer_q] : write_data;
-    end
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(out_load),
+    .scan_en(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= waiting ? slot_q[head_pointer] : write_data;
   end
 
   assign out_valid = out_valid_q;
@@ -90,6 +106,8 @@ module result_buffer #(
 
   // checks
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push && !pop && count_q == COUNT_BITS'(SLOTS)));
+    !(push && !moved_q && count_q == COUNT_BITS'(SLOTS)));
+  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(out_load && out_valid_q && !out_ready));
 
 endmodule

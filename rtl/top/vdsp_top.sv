@@ -251,6 +251,7 @@ module vdsp_top (
   ) u_host_result (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write_valid(host_write_valid),
     .write_data(host_write_data),
     .out_valid(host_res_valid),
@@ -265,6 +266,7 @@ module vdsp_top (
   ) u_res_result (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write_valid(res_write_valid),
     .write_data(res_write_data),
     .out_valid(res_valid),
