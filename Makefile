@@ -21,7 +21,7 @@ RTL := $(wildcard rtl/*/*.sv)
 BENCH := $(wildcard tb/*.sv)
 
 .PHONY: all synth synth-lane synth-top sim check check-netlists signoff-design signoff-bench \
-        signoff-early signoff-lane signoff-top signoff clean-synth
+        signoff-early signoff-lane signoff-top signoff clean-synth ci-layout
 
 all: synth
 
@@ -41,9 +41,10 @@ $(LANE_NETLIST): $(SYNTH_DIR)/dont_use.txt $(SYNTH_DIR)/vdsp_lane/files.txt tool
                  flow/sdc/vdsp_lane_func.sdc $(RTL)
 	$(call synthesize,lane)
 
-# The top is built with the lane as a black box, or against the lane's Liberty view
-# where LANE_LIB names one (make synth-top LANE_LIB=build/vdsp_lane/vdsp_lane.lib).
-LANE_LIB ?=
+# The top is built against the lane's slow timing view once the layout has written one,
+# else with the lane as a black box with the ports of its RTL. LANE_LIB names another
+# view, or builds the lane's layout first where it names the slow view before it exists.
+LANE_LIB ?= $(wildcard $(LANE_DIR)/vdsp_lane_slow.lib)
 $(TOP_NETLIST): $(SYNTH_DIR)/dont_use.txt $(SYNTH_DIR)/vdsp_top/files.txt tools/synth.tcl \
                 flow/sdc/vdsp_top_func.sdc $(RTL) $(LANE_LIB)
 	LANE_LIB=$(LANE_LIB) $(call synthesize,top)
@@ -87,6 +88,17 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 	    --out build/signoff/early-lane
 	$(SIGNOFF) run signoff/vdsp_top.toml --early $(or $(TOP_PLACED_DEF),$(TOP_NETLIST)) \
 	    --out build/signoff/early-top
+
+# Layout check for CI, from an empty build folder: both levels synthesized and placed,
+# the top against the lane's slow view and globally routed, then the floorplan and
+# cell checks and the early sign-off of each placed level. The second make reads the
+# placed netlists, which the first one writes.
+LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
+ci-layout:
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) lane-views top-groute
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) check-floorplan check-netlists
+	$(SIGNOFF) run signoff/vdsp_lane.toml --early $(LANE_DIR)/4_place.def --out build/signoff/vdsp_lane.early
+	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP_DIR)/4_place.def --out build/signoff/vdsp_top.early
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vdsp_lane.toml -j 4

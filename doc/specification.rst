@@ -450,7 +450,7 @@ cells, taps and macros over the core area:
 
 At 62% this needs 28,730 um2. With a height of 1.8 times the width the core
 is 126.3 x 227.3 um (2,339 sites by 842 rows), and a margin of 1.08 um makes
-the die 128.5 x 229.5 um. Placed, the lane fills 62.6% of its core.
+the die 128.5 x 229.5 um. Placed, the lane fills 62.8% of its core.
 
 The vector file fills the north 112.4 um in four columns of four macros.
 Bank b stands in row b, counted from the north edge, and byte group g in
@@ -610,19 +610,20 @@ across. That gives about 3,170 horizontal tracks at each lane boundary.
      - nets with a pin in the band that span it
      - share of the tracks
    * - lane 0 to lane 1
-     - 1,413
+     - 1,418
      - 45%
    * - lane 1 to lane 2
-     - 2,820
-     - 89%
+     - 2,922
+     - 92%
    * - lane 2 to lane 3
-     - 1,386
-     - 44%
+     - 1,374
+     - 43%
 
 The count is an upper bound, since some of these nets could also route
-through the north strip. The global route of the placed top leaves 3 gcell
-edges short by one track, all at the pin side of the west window macro
-under lane 2, and uses 14% of the signal tracks on M2 to M7.
+through the north strip. The global route of the placed top leaves 33 gcell
+edges short of a track, 20 of them on M4, in two columns over the east
+window macro under lane 1 and the band above it, where the nets between
+lanes 1 and 2 cross. It uses 15% of the signal tracks on M2 to M7.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -640,21 +641,57 @@ placed layout, so these figures are estimates.
      - utilization
      - worst setup slack
      - total negative slack
+     - worst hold slack
      - SLVT share
    * - lane
-     - 62.6% of the core
-     - +41.6 ps
+     - 62.8% of the core
+     - +32.8 ps
      - 0
-     - 11.8%
+     - +18.4 ps
+     - 15.6%
    * - top
-     - 65% of the core, lanes included
-     - -114.4 ps
-     - -1.83 ns
-     - 6.2%
+     - 66% of the core, lanes included
+     - -50.3 ps
+     - -0.64 ns
+     - +10.3 ps
+     - 5.1%
 
-The top's worst paths run from ``scan_in`` to the scan inputs of lanes 2 and
-3, 500 to 650 um from the west edge, which carry data only in shift mode.
-The worst functional paths are the AXI read capture (-62.6 ps), the AXI
-write data outputs (-55.3 ps), the issue record (-51.4 ps, 627 ps of logic)
-and ``axi_rready`` (-31.7 ps). The AXI registers sit 250 to 400 um from
-their pins.
+The top is synthesized and placed against the lane's slow view, so its
+figures include the paths into and out of the lanes. The worst of these
+has 210 ps to spare, from the rotator's load registers into lane 0, and the
+worst path out of a lane, from its partial sums to the SAD reduction, has
+224 ps. The failing paths are all at the top's ports. The write data
+outputs miss by 50.3 ps, with their registers 248 um from the pins, the
+path from ``axi_wready`` to the write slice by 48.1 ps and
+``host_op_ready`` by 3.9 ps. ``scan_in`` and ``scan_out`` carry only the
+scan chains and are timed in shift mode alone.
+
+.. figure:: images/vdsp_lane_placed.png
+
+   The placed lane, with the vector file in the north and the datapath
+   below it.
+
+.. figure:: images/vdsp_top_placed.png
+
+   The placed top, with the four lanes as blocks, the window macros and
+   the datapath of the band along the south edge.
+
+Lane views
+~~~~~~~~~~
+
+The lane is handed to the top as an abstract LEF, which closes every layer
+up to M6 over its outline, and as a Liberty model of its placed layout for
+each corner (``vdsp_lane_slow``, ``vdsp_lane_typical`` and
+``vdsp_lane_fast``). Each model is written in a session that loads only its
+corner's cell libraries, from the functional constraints without a driving
+cell on the clock port. A driver there would be counted into every arc of
+the model, and a session with several corners would give every model the
+slow corner's clock-to-output times.
+
+Scan
+~~~~
+
+Every flip-flop but the synchronizer stages is replaced by its scan twin
+after the floorplan. The stages of ``reset_sync`` and ``sync_bit`` are
+found by their instance names and stay plain flip-flops, and the floorplan
+check fails if any of them is a scan flip-flop.

@@ -19,24 +19,34 @@ if {[info exists ::env(THREADS)]} {
 
 set netlist_file $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
-source $flow_dir/[string map {vdsp_ ""} $design]_settings.tcl
 
 # kit views
+# The layout is timed at the slow corner. A session with CORNER set to
+# typical or fast loads that corner alone, to write the lane's view there.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_codes [dict create slow SS typical TT fast FF]
+if {![dict exists $corner_codes $corner]} {
+  error "unknown corner $corner"
+}
+set code [dict get $corner_codes $corner]
 set lib_dir $platform_dir/lib/NLDM
 set site_name asap7sc7p5t
 set vt_tags {R L SL}
-set slow_libs {}
+set corner_libs {}
 foreach vt {RVT LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend corner_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
 }
 
+# level settings
+source $flow_dir/[string map {vdsp_ ""} $design]_settings.tcl
+
 proc read_views {} {
-  global platform_dir lib_dir vt_tags slow_libs macro_cells block_views
+  global platform_dir lib_dir vt_tags corner_libs macro_cells block_views
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag $vt_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -47,7 +57,7 @@ proc read_views {} {
   foreach {lef lib} $block_views {
     read_lef $lef
   }
-  foreach lib $slow_libs {
+  foreach lib $corner_libs {
     read_liberty $lib
   }
   foreach cell $macro_cells {
@@ -297,6 +307,7 @@ proc report_stage {stage} {
   foreach command {
     {report_design_area}
     {report_worst_slack -max}
+    {report_worst_slack -min}
     {report_tns}
     {report_wns}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -31,7 +31,7 @@ set tap_distance 25
 
 # scan
 set scan_enable_port scan_en
-set scan_skip_patterns {}
+set scan_skip_patterns {*_sync.stage1_q* *_sync.stage2_q*}
 
 # routing
 set signal_layers M2-M6

@@ -23,6 +23,7 @@ TOP_PLACED_DEF = $(wildcard $(TOP_DIR)/4_place.def)
 LAYOUT_NETLISTS = $(wildcard $(LANE_DIR)/4_place.v $(TOP_DIR)/4_place.v)
 
 LANE_COMMON = flow/common.tcl flow/lane_settings.tcl
+LANE_VIEWS = $(LANE_DIR)/vdsp_lane.lef $(foreach corner,slow typical fast,$(LANE_DIR)/vdsp_lane_$(corner).lib)
 TOP_COMMON = flow/common.tcl flow/top_settings.tcl
 
 # Runs one stage with its log, and shows the log's end when it fails.
@@ -31,9 +32,10 @@ define run_stage
 	$(1) $(PNR) -exit $(3) > $(2)/logs/$(4).log 2>&1 || (tail -40 $(2)/logs/$(4).log; false)
 endef
 
-.PHONY: lane-place top-place top-groute layout-images check-floorplan
+.PHONY: lane-place lane-views top-place top-groute layout-images check-floorplan
 
-lane-place: $(LANE_DIR)/4_place.odb $(LANE_DIR)/vdsp_lane.lef
+lane-place: $(LANE_DIR)/4_place.odb
+lane-views: $(LANE_VIEWS)
 top-place: $(TOP_DIR)/4_place.odb
 top-groute: $(TOP_DIR)/5_groute.odb
 layout-images: $(IMAGE_DIR)/vdsp_lane_placed.png $(IMAGE_DIR)/vdsp_top_placed.png \
@@ -58,12 +60,19 @@ $(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/2_scan.odb flow/lane_pdn.tcl
 $(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_pdn.odb $(LANE_DIR)/dont_use.txt flow/lane_place.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/lane_place.tcl,4_place)
 
-$(LANE_DIR)/vdsp_lane.lef $(LANE_DIR)/vdsp_lane.lib &: $(LANE_DIR)/4_place.odb flow/lane_abstract.tcl
-	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/lane_abstract.tcl,abstract)
+# The abstract is written in the slow corner's session, and each corner's timing view
+# in a session of its own.
+$(LANE_DIR)/vdsp_lane.lef $(LANE_DIR)/vdsp_lane_slow.lib &: $(LANE_DIR)/4_place.odb \
+    flow/lane_abstract.tcl $(LANE_SDC)
+	$(call run_stage,$(LANE_ENV) CORNER=slow,$(LANE_DIR),flow/lane_abstract.tcl,views_slow)
+
+$(LANE_DIR)/vdsp_lane_typical.lib $(LANE_DIR)/vdsp_lane_fast.lib: $(LANE_DIR)/vdsp_lane_%.lib: \
+    $(LANE_DIR)/4_place.odb flow/lane_abstract.tcl $(LANE_SDC)
+	$(call run_stage,$(LANE_ENV) CORNER=$*,$(LANE_DIR),flow/lane_abstract.tcl,views_$*)
 
 # top
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_DIR)/vdsp_lane.lef \
-    flow/top_floorplan.tcl flow/pins/vdsp_top.pins $(TOP_COMMON)
+    $(LANE_DIR)/vdsp_lane_slow.lib flow/top_floorplan.tcl flow/pins/vdsp_top.pins $(TOP_COMMON)
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb flow/scan_swap.tcl
@@ -79,21 +88,26 @@ $(TOP_DIR)/5_groute.odb: $(TOP_DIR)/4_place.odb flow/top_groute.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_groute.tcl,5_groute)
 
 # pictures
+# Cells are drawn only where they span a pixel or more, so each picture is drawn at four
+# times its width and shrunk, which shows the cells as shades of grey, and then lightened
+# so that sparse cells show.
+MAGICK ?= magick
+define draw_picture
+	mkdir -p $(@D) $(3)/logs
+	$(1) IMAGE_WIDTH=$$(($(2) * 4)) IMAGE_FILE=$(3)/$(4).large.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(3)/logs/$(4).log 2>&1 || (tail -20 $(3)/logs/$(4).log; false)
+	$(MAGICK) $(3)/$(4).large.png -filter Box -resize $(2)x -gamma 1.8 -colors 32 PNG8:$@
+endef
+
 $(IMAGE_DIR)/vdsp_lane_placed.png: $(LANE_DIR)/4_place.odb flow/picture.tcl
-	mkdir -p $(@D)
-	$(LANE_ENV) DEF_FILE=$(LANE_DIR)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=540 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+	$(call draw_picture,$(LANE_ENV) DEF_FILE=$(LANE_DIR)/4_place.def,540,$(LANE_DIR),picture)
 
 $(IMAGE_DIR)/vdsp_top_placed.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
-	mkdir -p $(@D)
-	$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	$(call draw_picture,$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def,720,$(TOP_DIR),picture)
 
 $(IMAGE_DIR)/vdsp_top_congestion.png: $(TOP_DIR)/5_groute.odb flow/picture.tcl
-	mkdir -p $(@D)
-	$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
-	  CONGESTION_FILE=$(TOP_DIR)/reports/5_groute_congestion.rpt \
-	  $(OPENROAD) -exit flow/picture.tcl > $(TOP_DIR)/logs/picture_congestion.log 2>&1
+	$(call draw_picture,$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def \
+	  CONGESTION_FILE=$(TOP_DIR)/reports/5_groute_congestion.rpt,720,$(TOP_DIR),picture_congestion)
 
 # floorplan targets
 check-floorplan: $(LANE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb

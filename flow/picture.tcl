@@ -13,9 +13,11 @@ foreach {lef lib} $block_views {
 }
 read_def $::env(DEF_FILE)
 
-# Supply wires and the lower layers would hide the cells.
+# Wires, pins and names would hide the cells.
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/V0 Layers/V1 Layers/V2 Layers/V3} {
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock {Shape Types/Pins} Misc/Instances/Names
+                 Misc/Instances/Pins Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6
+                 Layers/V0 Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5} {
   lappend options -display_option [list $control false]
 }
 

@@ -25,14 +25,13 @@ proc scan_twin {master_name} {
   return ""
 }
 
-proc skipped {name} {
-  global scan_skip_patterns
-  foreach pattern $scan_skip_patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
+# Synchronizer stages stay plain flip-flops. They are found by their
+# hierarchy names, which the settings give as patterns.
+set kept_names [dict create]
+foreach pattern $scan_skip_patterns {
+  foreach cell [get_cells -quiet $pattern] {
+    dict set kept_names [[sta::sta_to_db_inst $cell] getName] 1
   }
-  return 0
 }
 
 set swapped 0
@@ -48,7 +47,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[skipped $name]} {
+  if {[dict exists $kept_names $name]} {
     lappend kept $name
     continue
   }

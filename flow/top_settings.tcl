@@ -3,7 +3,7 @@
 # views
 set lane_cell vdsp_lane
 set macro_cells {fakeram7_64x256}
-set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/$lane_cell.lib]
+set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/${lane_cell}_$corner.lib]
 
 # floorplan
 # The outline follows from the lane's size: the west column, four lanes
@@ -54,7 +54,7 @@ set tap_row_min_width 14.0
 
 # scan
 set scan_enable_port scan_en
-set scan_skip_patterns {*reset_sync.stage*}
+set scan_skip_patterns {*_sync.stage1_q* *_sync.stage2_q*}
 
 # routing
 set signal_layers M2-M7

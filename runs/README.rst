@@ -50,3 +50,7 @@ Records
    * - ``early_constraints.rst``
      - the early sign-off runs that set the port entries of both
        configurations
+   * - ``2026-12-23_placement.rst``
+     - both levels placed from an empty build folder, the top against the
+       lane's views, the scan inputs left to shift mode and the
+       synchronizers kept plain

@@ -1,3 +1,13 @@
 run,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 first_synthesis,vdsp_lane,synthesis,77035,3.1,,,,,11989.9,first_synthesis.rst
 first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
+2026-12-23_placement_first,vdsp_lane,synthesis,77035,3.1,,,,,11989.9,2026-12-23_placement.rst
+2026-12-23_placement_first,vdsp_lane,placement,86832,32.8,0.0,18.4,,,14101.4,2026-12-23_placement.rst
+2026-12-23_placement_first,vdsp_top,synthesis,43568,1.7,,,,,7403.1,2026-12-23_placement.rst
+2026-12-23_placement_first,vdsp_top,placement,61642,-62.0,-1588.0,16.6,,,10259.5,2026-12-23_placement.rst
+2026-12-23_placement_first,vdsp_top,global route,61642,-62.0,-1588.0,16.6,2,,10259.5,2026-12-23_placement.rst
+2026-12-23_placement,vdsp_lane,synthesis,77035,3.1,,,,,11989.9,2026-12-23_placement.rst
+2026-12-23_placement,vdsp_lane,placement,86832,32.8,0.0,18.4,,,14101.4,2026-12-23_placement.rst
+2026-12-23_placement,vdsp_top,synthesis,47245,2.3,,,,,7986.0,2026-12-23_placement.rst
+2026-12-23_placement,vdsp_top,placement,65805,-50.3,-636.8,10.3,,,11051.9,2026-12-23_placement.rst
+2026-12-23_placement,vdsp_top,global route,65805,-50.3,-636.8,10.3,33,,11051.9,2026-12-23_placement.rst

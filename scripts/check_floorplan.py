@@ -2,6 +2,7 @@
 """Checks placed layouts and the flow's settings against the floorplan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -193,13 +194,23 @@ def check_cells(report, layout, masters, level):
 def check_scan(report, layout, settings, level):
     skip = settings.get("scan_skip_patterns", "").split()
     plain = []
+    stages = []
     for component in layout["components"]:
-        if re.match(r"DFF", component["master"]):
-            name = component["name"].replace("\\", "")
-            if not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), name) for pattern in skip):
-                plain.append(component["name"])
-    report.check(not plain, f"{level}: every flip-flop but the reset synchronizers is a scan flip-flop "
+        name = component["name"].replace("\\", "")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in skip):
+            stages.append(component)
+        elif re.match(r"DFF", component["master"]):
+            plain.append(component["name"])
+    report.check(not plain, f"{level}: every flip-flop but the synchronizers is a scan flip-flop "
                             f"({len(plain)} plain{', first ' + plain[0] if plain else ''})")
+
+    # Synchronizer stages take asynchronous inputs, and a chain must not end on a first stage.
+    # The top has synchronizers, so there the check also needs to find them.
+    first = [c for c in stages if re.search(r"\.stage1_q", c["name"])]
+    scanned = [c["name"] for c in stages if not re.match(r"DFF", c["master"])]
+    report.check(not scanned and (first or level == "lane"),
+                 f"{level}: synchronizer stages are plain flip-flops ({len(stages)} stages, "
+                 f"{len(first)} first, {len(scanned)} scanned{', first ' + scanned[0] if scanned else ''})")
 
 
 def check_keepouts(report, layout, masters, settings, level):

@@ -4,7 +4,7 @@ if {$level ni {lane top}} {
     error "usage: gatesyn tools/synth.tcl lane|top"
 }
 set top vdsp_$level
-set out build/synth/$top
+set out [expr {[info exists env(SYNTH_OUT)] ? $env(SYNTH_OUT) : "build/synth/$top"}]
 set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 set_thread_count $threads
 

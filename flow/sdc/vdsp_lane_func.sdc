@@ -19,7 +19,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The session that writes the lane's timing views leaves the clock undriven, since a
+# driver on the clock port would be counted into every arc of the views.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 set_load 10 [all_outputs]
 
 # budgets count from the registers' mean clock arrival
@@ -51,6 +58,14 @@ set_input_delay {*}$core -max 435 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 435 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The lane's timing views keep the scan inputs' arcs, since the top times its chains
+# through the lanes in its own shift mode.
+if {![info exists ::timing_views]} {
+  # scan_in feeds only the chains, which shift only while scan_en is high, so we
+  # leave these paths to the shift mode, which times them.
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 
 # The chains' last flip-flops drive scan_out, which only the shift mode reads, so we
 # leave these paths to that mode.

@@ -65,6 +65,10 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 435 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# scan_in feeds only the chains, which shift only while scan_en is high, so we leave
+# these paths to the shift mode, which times them.
+set_false_path -from [get_ports {scan_in[*]}]
+
 # The chains' last flip-flops drive scan_out, which only the shift mode reads, so we
 # leave these paths to that mode.
 set_false_path -to [get_ports {scan_out[*]}]
