@@ -110,3 +110,23 @@ signoff: signoff-top
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+# CI: the model's own test, the RTL checks of both levels with mutants, and the layout
+# check, side by side. Each part writes its log under build/ci.
+CI_DIR := build/ci
+CI_PARTS := ci-model ci-function-lane ci-function-top ci-layout
+
+.PHONY: ci $(CI_PARTS)
+
+ci-model:
+	$(PYTHON) tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/vdsp_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-lane
+
+ci-function-top:
+	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+
+ci:
+	CI_DIR=$(CI_DIR) bash scripts/ci_parts.sh $(CI_PARTS)

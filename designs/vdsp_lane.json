@@ -71,6 +71,7 @@
       "+test=starve",
       "+test=axi",
       "+test=ring",
+      "+test=mixed +seed=3",
       "+test=reset"
     ]
   },

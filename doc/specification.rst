@@ -536,7 +536,29 @@ a side edge. Each is held in a 24 um wide region at the south end of its
 column, beside the band and its pins, and the ``host_res_`` and ``res_``
 pins stand on the west and east edges at the band's height. Without these
 regions the placer pulled the output registers 0.2 to 0.5 mm away from
-their pins.
+their pins. For the same reason the AXI pin registers, the write slice
+and the read capture, are held in the north strip over the lanes, and the
+host operation port in a 24 um wide region beside its pins.
+
+The regions steer global placement only, and the flow drops them before
+repair. The legalizer keeps every cell that is not a member of a region
+out of it, so a port buffer or a repair buffer on a net into the north
+strip would otherwise be moved to the band, 240 um away.
+
+A net between the north strip and the band runs on M7 over a lane, where
+no cell can stand. After global placement, each net whose pins all lie in
+the north strip or the band, with its northern pins over the lanes and at
+most 8 pins in all, gets a buffer at the band's top edge under its
+northern pins. The hop over the lane is kept from repair until placement
+ends, and the rest of the net lies in the band, where repair can buffer
+it. Without these buffers, repair placed its buffers over the lanes and
+the legalizer moved them aside, into detours of up to twice the distance.
+
+The top's signal wires are estimated on M4 and M5, which carry its long
+wires, rather than with the platform's average, which has 1.6 times M4's
+resistance. A soft placement blockage keeps the 5 um beside the pin side
+of each window macro free of cells in global placement, since the macros'
+pin wires leave on M4 there.
 
 .. list-table::
    :header-rows: 1
@@ -610,20 +632,21 @@ across. That gives about 3,170 horizontal tracks at each lane boundary.
      - nets with a pin in the band that span it
      - share of the tracks
    * - lane 0 to lane 1
-     - 1,418
+     - 1,425
      - 45%
    * - lane 1 to lane 2
-     - 2,922
-     - 92%
+     - 2,727
+     - 86%
    * - lane 2 to lane 3
-     - 1,374
-     - 43%
+     - 1,387
+     - 44%
 
 The count is an upper bound, since some of these nets could also route
-through the north strip. The global route of the placed top leaves 33 gcell
-edges short of a track, 20 of them on M4, in two columns over the east
-window macro under lane 1 and the band above it, where the nets between
-lanes 1 and 2 cross. It uses 15% of the signal tracks on M2 to M7.
+through the north strip. The global route of the placed top leaves no
+gcell edge short of a track, and uses 14.5% of the signal tracks on M2 to
+M7. Its tightest spot, over the east window macro under lane 1 where the
+nets between lanes 1 and 2 cross, asks for 135% of what detailed routing
+can fill, and 6.1% of the die is above 100%.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -651,20 +674,24 @@ placed layout, so these figures are estimates.
      - 15.6%
    * - top
      - 66% of the core, lanes included
-     - -50.3 ps
-     - -0.64 ns
-     - +10.3 ps
-     - 5.1%
+     - +52.2 ps
+     - 0
+     - +19.6 ps
+     - 3.1%
 
 The top is synthesized and placed against the lane's slow view, so its
 figures include the paths into and out of the lanes. The worst of these
-has 210 ps to spare, from the rotator's load registers into lane 0, and the
+has 175 ps to spare, from the rotator's load registers into lane 0, and the
 worst path out of a lane, from its partial sums to the SAD reduction, has
-224 ps. The failing paths are all at the top's ports. The write data
-outputs miss by 50.3 ps, with their registers 248 um from the pins, the
-path from ``axi_wready`` to the write slice by 48.1 ps and
-``host_op_ready`` by 3.9 ps. ``scan_in`` and ``scan_out`` carry only the
-scan chains and are timed in shift mode alone.
+222 ps. At the ports, the write data has 208 ps to spare, the path from
+``axi_wready`` 293 ps and ``host_op_ready`` 92 ps. ``scan_in`` and
+``scan_out`` carry only the scan chains and are timed in shift mode alone.
+
+Timed on the parasitics of its global routes, the top misses by 158 ps,
+with a total negative slack of 6.94 ns and a worst hold slack of +19.3 ps.
+The failing paths all lie in the crowded band, from the window macros to
+the window's row registers and through the rotator, where the wires are
+slow. The port paths pass there as well.
 
 .. figure:: images/vdsp_lane_placed.png
 

@@ -70,11 +70,15 @@ proc read_views {} {
 
 # wire parasitics
 # Clock nets are estimated on M5 rather than with the platform's average,
-# which is nearly three times M5's resistance.
+# which is nearly three times M5's resistance. A level whose settings name
+# signal_wire_layers has its signal wires estimated on those layers too.
 proc set_wire_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
 }
 
 # stage database

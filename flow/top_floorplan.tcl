@@ -84,6 +84,22 @@ foreach inst $windows {
   }
   place_fixed_macro $inst $x $core_margin [orientation_facing $window_cell $facing]
 }
+# Each macro's pin side gets a strip that global placement leaves empty,
+# wider than the rows' cut, since the pins' wires leave on M4 and met
+# overflow there. The blockage is soft, because the row ends' tap cells
+# stand in it.
+set block [ord::get_db_block]
+foreach inst $windows {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {[pin_side $inst] eq "west"} {
+    set keepout [list [expr {$x0 - $window_pin_keepout}] $y0 $x0 [expr {$y1 + $macro_halo_y}]]
+  } else {
+    set keepout [list $x1 $y0 [expr {$x1 + $window_pin_keepout}] [expr {$y1 + $macro_halo_y}]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $keepout {dbu $value}]]
+  $blockage setSoft
+}
+
 foreach inst [concat [masters_insts $lane_cell] $windows] {
   lassign [inst_box $inst] x0 y0 x1 y1
   puts [format "%-40s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] $x0 $y0 $x1 $y1]

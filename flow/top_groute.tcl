@@ -5,8 +5,14 @@ load_stage 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A route that ends with overflow is kept, so that its congestion can be
-# read and drawn.
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_groute_congestion.rpt
+# read and drawn. The router writes its congestion report only where gcell
+# edges overflow, so an empty one stands for a route without overflow.
+set congestion_report $report_dir/5_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 tee -file $report_dir/5_groute.rpt {report_wire_length -global_route -summary}
 
 # crossings at the lane boundaries
@@ -63,6 +69,12 @@ for {set index 0} {$index < [llength $boundaries]} {incr index} {
                   [expr {$index + 1}] [microns [lindex $boundaries $index]] [lindex $counts $index]]
 }
 close $stream
+
+# timing on the global routes
+# The routes give each net its layers, so the lane crossings are timed on
+# M7 and the band's long wires on the layers that carry them.
+estimate_parasitics -global_routing
+report_stage 5_groute_timing
 
 run_hook top_groute
 save_stage 5_groute

@@ -30,19 +30,30 @@ set window_cell fakeram7_64x256
 # pins' access on the side that carries them, and 1.08 um above and below.
 set macro_halo_x 3.0
 set macro_halo_y 1.08
+set window_pin_keepout 5.0
 
 # placement regions
 # Both result buffers are fed from the SAD reduction in the band and leave
 # on a side edge, so each is held in its column's south end, beside the
 # band and its pins. Left to itself, the placer pulled their output
-# registers 0.2 to 0.5 mm away from the pins. Boxes are Tcl expressions
-# over the floorplan.
+# registers 0.2 to 0.5 mm away from the pins. The AXI pin registers, those
+# of the write slice and the read capture, are held in the north strip
+# under their pins, and the host operation port beside its pins, for the
+# same reason. Boxes are Tcl expressions over the floorplan.
 set result_region_width 24.0
+set host_region_width 24.0
+set host_region_height 78.0
 set placement_regions {
   host_result_corner {$core_margin $core_margin {$core_margin + $result_region_width} {$lane_y0 - $macro_halo_y}}
     {u_host_result.*}
   result_corner {{$core_x1 - $result_region_width} $core_margin $core_x1 {$lane_y0 - $macro_halo_y}}
     {u_res_result.*}
+  axi_pin_strip {$lane_x0 {$lane_y1 + $macro_halo_y} $lane_x1 $core_y1}
+    {u_axi_master.u_write.u_w_slice.* u_axi_master.u_read.rdata_q* u_axi_master.u_read.rresp_q*
+     u_axi_master.u_read.rvalid_q* u_axi_master.u_read.u_capture_gate*
+     u_axi_master.u_read.rready_q*}
+  host_operation {$core_margin $lane_y0 {$core_margin + $host_region_width} {$lane_y0 + $host_region_height}}
+    {u_host_if.*}
 }
 
 # taps
@@ -59,6 +70,11 @@ set scan_skip_patterns {*_sync.stage1_q* *_sync.stage2_q*}
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# The top's timed wires are long and run on M4 to M7, so signal wires are
+# estimated on M4 and M5 rather than with the platform's average, which is
+# weighted by short M2 and M3 wires and has 1.6 times M4's resistance.
+set signal_wire_layers {M4 M5}
 
 # power grid
 set rail_width 0.018
@@ -81,3 +97,8 @@ set window_strap_offset 1.0
 # placement
 set place_density 0.62
 set setup_margin 0.0
+
+# lane crossings
+set crossing_max_pins 8
+set crossing_buffer BUFx4f_ASAP7_75t_R
+set crossing_foot_depth 3.0

@@ -34,7 +34,10 @@ Columns
 
 An empty field was not measured at that stage. Synthesis gives the worst
 slack of its own layout estimate (ideal clock, wires by placement estimate)
-and no total or hold figure, so its rows carry the worst slack alone.
+and no total or hold figure, so its rows carry the worst slack alone. From
+``2026-12-23_top_timing`` on, a global route row gives the slack on the
+parasitics of the global routes, where earlier ones repeat the placement
+figures.
 
 Records
 -------
@@ -54,3 +57,7 @@ Records
      - both levels placed from an empty build folder, the top against the
        lane's views, the scan inputs left to shift mode and the
        synchronizers kept plain
+   * - ``2026-12-23_top_timing.rst``
+     - the AXI pin registers held under their pins, buffers at the foot of
+       each lane crossing, the top's wire estimate, and the band's overflow
+       cleared at the window macros' pin sides

@@ -11,3 +11,8 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-23_placement,vdsp_top,synthesis,47245,2.3,,,,,7986.0,2026-12-23_placement.rst
 2026-12-23_placement,vdsp_top,placement,65805,-50.3,-636.8,10.3,,,11051.9,2026-12-23_placement.rst
 2026-12-23_placement,vdsp_top,global route,65805,-50.3,-636.8,10.3,33,,11051.9,2026-12-23_placement.rst
+2026-12-23_top_timing,vdsp_lane,synthesis,77035,3.1,,,,,11989.9,2026-12-23_top_timing.rst
+2026-12-23_top_timing,vdsp_lane,placement,86832,32.8,0.0,18.4,,,14101.4,2026-12-23_top_timing.rst
+2026-12-23_top_timing,vdsp_top,synthesis,47245,2.3,,,,,7986.0,2026-12-23_top_timing.rst
+2026-12-23_top_timing,vdsp_top,placement,71172,52.2,0.0,19.6,,,11907.2,2026-12-23_top_timing.rst
+2026-12-23_top_timing,vdsp_top,global route,71172,-158.1,-6938.3,19.3,0,,11907.2,2026-12-23_top_timing.rst

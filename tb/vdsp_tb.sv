@@ -262,6 +262,7 @@ module vdsp_tb;
   logic [63:0]   host_expected [0:MAX_HOST-1];
   logic [127:0]  res_expected [0:MAX_RES-1];
   int            host_cycle [0:MAX_HOST-1];
+  int            accept_cycle [0:MAX_INSNS-1];
   int            insn_count;
   int            fill_count;
   int            host_count;
@@ -420,6 +421,7 @@ module vdsp_tb;
     if (op_transfer) begin
       if (accepted_since_reset == 0)
         first_accept_cycle = cycle;
+      accept_cycle[insn_index] = cycle;
       insn_index++;
       accepted_since_reset++;
       if (host_op_insn[31:27] >= 5'h01 && host_op_insn[31:27] <= 5'h0c)
@@ -482,22 +484,23 @@ module vdsp_tb;
     // fill offers
     if (!driving || rst_n !== 1'b1) begin
       fill_valid <= 1'b0;
-    end else if (fill_valid && !fill_transfer) begin
-    end else if (fill_gap > 0) begin
-      fill_gap--;
-      fill_valid <= 1'b0;
-      fill_row <= 6'(port_draw());
-      fill_data <= {32{port_draw()}};
-    end else if (fill_index < fill_count && fill_after(fill_index) <= 32'(insn_index)) begin
-      fill_valid <= 1'b1;
-      fill_half <= fills[fill_index][1030];
-      fill_row <= fills[fill_index][1029:1024];
-      fill_data <= fills[fill_index][1023:0];
-      fill_offer_cycle = cycle + 1;
-      if (gaps && port_draw() % 4 == 0)
-        fill_gap = 1 + int'(port_draw() % 4);
-    end else begin
-      fill_valid <= 1'b0;
+    end else if (!fill_valid || fill_transfer) begin
+      if (fill_gap > 0) begin
+        fill_gap--;
+        fill_valid <= 1'b0;
+        fill_row <= 6'(port_draw());
+        fill_data <= {32{port_draw()}};
+      end else if (fill_index < fill_count && fill_after(fill_index) <= 32'(insn_index)) begin
+        fill_valid <= 1'b1;
+        fill_half <= fills[fill_index][1030];
+        fill_row <= fills[fill_index][1029:1024];
+        fill_data <= fills[fill_index][1023:0];
+        fill_offer_cycle = cycle + 1;
+        if (gaps && port_draw() % 4 == 0)
+          fill_gap = 1 + int'(port_draw() % 4);
+      end else begin
+        fill_valid <= 1'b0;
+      end
     end
 
     // result readiness
@@ -761,6 +764,43 @@ module vdsp_tb;
     model_fence(64'h5707_0002);
   endfunction
 
+  // Readers right behind loads, for a memory that sends its beats slowly.
+  function automatic void build_reads_after_loads();
+    begin_program("reads right after loads");
+    model_load(5'd9, 40'h05400);
+    model_fence(64'h1a0d_0001);
+    model_load(5'd8, 40'h05000);
+    model_sad(5'd8, 5'd9, 1'b0, 64'h1a0d_0002);
+    model_add(5'd10, 5'd8, 5'd9);
+    model_store(5'd10, 40'h1d000);
+    model_load(5'd11, 40'h1d000);
+    model_sad(5'd11, 5'd9, 1'b1, 64'h1a0d_0003);
+    model_load(5'd8, 40'h05800);
+    model_store(5'd8, 40'h1d400);
+    model_fence(64'h1a0d_0004);
+  endfunction
+
+  // A SAD from an idle machine, and one chained behind an addition, each
+  // measured from its acceptance to its result.
+  task automatic measure_latency(output int alone, output int chained);
+    begin_program("latency sources");
+    model_load(5'd1, 40'h06000);
+    model_load(5'd2, 40'h06400);
+    model_fence(64'h1a7e_0001);
+    run_own_program(20000);
+    begin_program("latency of a SAD");
+    model_sad(5'd1, 5'd2, 1'b0, 64'h1a7e_0002);
+    model_fence(64'h1a7e_0003);
+    run_own_program(20000);
+    alone = host_cycle[0] - accept_cycle[0];
+    begin_program("latency of a chained SAD");
+    model_add(5'd3, 5'd1, 5'd2);
+    model_sad(5'd3, 5'd2, 1'b0, 64'h1a7e_0004);
+    model_fence(64'h1a7e_0005);
+    run_own_program(20000);
+    chained = host_cycle[0] - accept_cycle[1];
+  endtask
+
   // running a program
   task automatic start_program();
     insn_index = 0;
@@ -1018,8 +1058,22 @@ module vdsp_tb;
   endtask
 
   task automatic run_hazards();
+    int alone;
+    int chained;
     memory_mode = MODE_RANDOM;
     run_case("hazards", 100000);
+    measure_latency(alone, chained);
+    $display("latency: SAD from an idle machine %0d cycles from acceptance to result, behind an addition %0d",
+             alone, chained);
+
+    // Accepted at edge A, a SAD issues at the end of A + 2 and has its result
+    // in the port buffer at the end of I + 19, so the host takes it at edge
+    // A + 22. Behind an addition accepted one edge earlier it issues two
+    // cycles later still, reading chunk c one cycle after the addition writes it.
+    if (alone != 22)
+      fail($sformatf("latency: SAD result %0d cycles after acceptance from an idle machine, expected 22", alone));
+    if (chained != 25)
+      fail($sformatf("latency: chained SAD result %0d cycles after acceptance, expected 25", chained));
   endtask
 
   // Both result ports stop for 64 cycles each time results start to flow.
@@ -1102,6 +1156,10 @@ module vdsp_tb;
     start_program();
     finish_program(100000);
     $display("case axi_order passed again after the resets at cycle %0d", cycle);
+
+    memory_mode = MODE_SLOW;
+    build_reads_after_loads();
+    run_own_program(20000);
   endtask
 
   task automatic run_ring();
@@ -1130,6 +1188,24 @@ module vdsp_tb;
     ring_write(8'h40, 32'h1234_5678, 32'd0, "write of an absent register");
     ring_pass_through();
 
+    // frames back to back leave in the order they came
+    ring.post(frame(KIND_READ, 0, REG_ID, 32'd0));
+    ring.post(frame(KIND_WRITE, 3, REG_STATUS, 32'h0bad_cafe));
+    ring.post(frame(KIND_READ, 0, REG_AXI_ATTR, 32'd0));
+    ring.post(frame(KIND_REPLY, 9, REG_ISSUED, 32'h600d_f00d));
+    ring_next(reply, "first of four frames");
+    if (reply !== frame(KIND_REPLY, 0, REG_ID, ID_VALUE))
+      fail($sformatf("ring: first of four frames gave %h", reply));
+    ring_next(reply, "second of four frames");
+    if (reply !== frame(KIND_WRITE, 2, REG_STATUS, 32'h0bad_cafe))
+      fail($sformatf("ring: second of four frames gave %h", reply));
+    ring_next(reply, "third of four frames");
+    if (reply !== frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'(ATTR_RESET)))
+      fail($sformatf("ring: third of four frames gave %h", reply));
+    ring_next(reply, "fourth of four frames");
+    if (reply !== frame(KIND_REPLY, 9, REG_ISSUED, 32'h600d_f00d))
+      fail($sformatf("ring: fourth of four frames gave %h", reply));
+
     // attributes on the bus, and error responses into STATUS
     set_attr(7'h5a);
     ring_check(REG_AXI_ATTR, 32'h5a, "AXI_ATTR");
@@ -1144,6 +1220,7 @@ module vdsp_tb;
     model_fence(64'h0123_4567_89ab_cdef);
     run_own_program(20000);
     ring_check(REG_STATUS, 32'd3, "STATUS after error responses");
+    ring_write(REG_STATUS, 32'd0, 32'd3, "STATUS write of zeros");
     ring_write(REG_STATUS, 32'd1, 32'd2, "STATUS clear of bit 0");
     ring_write(REG_STATUS, 32'd2, 32'd0, "STATUS clear of bit 1");
     read_errors_cleared = read_errors;
@@ -1165,6 +1242,8 @@ module vdsp_tb;
     #(60.0);
     ring_expect(frame(KIND_READ, 4, REG_STATUS, 32'h55), frame(KIND_READ, 3, REG_STATUS, 32'h55),
                 "read for another node in core reset");
+    if (rst_n !== 1'b0)
+      fail("ring: a frame for another node waited for the end of the core reset");
     taken = ring_sent;
     ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'h4c));
     wait (rst_n === 1'b1);
@@ -1269,6 +1348,7 @@ module vdsp_tb;
   endtask
 
   task automatic run_reset();
+    int release_cycle;
     wait_cycles(200);
 
     // ring reset alone while a case runs
@@ -1289,8 +1369,11 @@ module vdsp_tb;
     wait_cycles(250);
     start_chatter();
     core_reset(RESET_MIN_NS);
+    release_cycle = cycle;
     together = 1'b1;
     run_case("reset_tail", 20000);
+    $display("reset: the first instruction was taken at the %0d. edge after rst_n rose",
+             first_accept_cycle - release_cycle);
     together = 1'b0;
     stop_chatter();
 
