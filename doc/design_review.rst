@@ -27,7 +27,7 @@ run has not been made yet.
        under their pair. The band is 90 um and the tracks are budgeted.
      - global route of the placed top, track budget in the floorplan
        section of the specification
-     - open
+     - pass: 0 edges of overflow, record 2026-12-23_top_timing
    * - R2
      - Swapping the small XOR, XNOR and majority cells at the ECO alone
        exceeds the cap of 5% of instances.
@@ -35,7 +35,7 @@ run has not been made yet.
      - Synthesis leaves out every cell that the announced ban names, from
        the same script that the ECO uses, and closes with 25 ps of margin.
      - banned-cell count on each netlist in CI
-     - open
+     - pass: 0 banned cells in every netlist
    * - R3
      - A clock gate that is closed during reset leaves its registers'
        valid bits random.
@@ -43,7 +43,7 @@ run has not been made yet.
      - The ``clock_gate`` wrapper opens while its domain's reset is
        asserted, and the minimum reset covers two gated edges.
      - four-state reset simulation, bench run ``test=reset``
-     - open
+     - bench passes; the four-state reset simulation is not built yet
    * - R4
      - With the result ports held off for 40 cycles, the sixth SAD result
        has no place and is dropped.
@@ -51,7 +51,7 @@ run has not been made yet.
      - A result credit is taken at issue and returned when the port hands
        the result out.
      - bench run ``test=backpressure``
-     - open
+     - pass
    * - R5
      - A core reset after 6 of 16 write beats leaves the interconnect
        waiting for 10 beats, which the next store then supplies.
@@ -59,7 +59,7 @@ run has not been made yet.
      - ``rst_n`` is also the interconnect's ARESETn, and the integration
        notes say so.
      - bench run ``test=axi`` (reset in a read and in a write burst)
-     - open
+     - pass
    * - R6
      - A ring write whose acknowledge is cleared by a core reset is carried
        out again after the reset.
@@ -68,7 +68,7 @@ run has not been made yet.
        reset ended, and the node refuses or abandons accesses while its
        copy of the core reset is asserted.
      - bench run ``test=ring`` (reset in each cycle of a transfer)
-     - open
+     - pass
    * - R7
      - A 3x3 filter with the read-out on the MAC unit reaches only 115 of
        128 MACs a cycle.
@@ -76,7 +76,7 @@ run has not been made yet.
      - READOUT is a unit of its own with its own port on the accumulator
        array.
      - bench run ``test=workload``, figure ``macs_per_cycle``
-     - open
+     - pass: 125.5 MACs a cycle (98.0%)
    * - R8
      - Continuous window loads keep ``fill_ready`` low and the lanes' load
        port busy, so fills and AXI loads starve.
@@ -84,7 +84,7 @@ run has not been made yet.
      - A waiting fill blocks the next window load, and an AXI chunk that
        has waited 16 cycles reserves the next free slot and port.
      - bench run ``test=starve``
-     - open
+     - pass
    * - R9
      - A shuffle read three cycles late writes its last chunk after a
        younger ALU result to the same register, and a window load issued
@@ -93,7 +93,7 @@ run has not been made yet.
      - Busy-until counters for every slot and a destination check against
        in-flight producers and readers.
      - bench run ``test=hazards`` against the reference model
-     - open
+     - pass
    * - R10
      - At 16 bytes a lane, a slide by one puts zero into pixel 63 of every
        row.
@@ -102,7 +102,7 @@ run has not been made yet.
        at that width.
      - the slide tests at the built width (32, where a chunk is a whole
        row and the path is not needed)
-     - open
+     - pass at 32
    * - S1
      - A load after a store to the same address sends its read burst while
        the store's write response is outstanding, and the interconnect may
@@ -112,7 +112,7 @@ run has not been made yet.
        and a write burst for the last read beat of every earlier load.
      - bench run ``test=axi`` with a memory that serves reads ahead of
        pending writes
-     - open
+     - pass
    * - S2
      - An asynchronously asserted reset reaches the data flip-flops of
        ``res_`` before the valid flip-flop, so a zero SAD is offered as a
@@ -122,7 +122,7 @@ run has not been made yet.
        so every synchronous reset changes only at a clock edge.
      - bench run ``test=reset`` (no port offers a record that the model
        does not expect), and timing of the reset paths
-     - open
+     - pass from the default start; the random-start variant fails on RTL assertions (listed)
    * - S3
      - A fill accepted just as a window load starts waits behind two
        loads, and a later load of the same row reads the old pixels.
@@ -130,7 +130,7 @@ run has not been made yet.
      - A window load does not issue while an accepted fill waits, so every
        fill accepted before the load's acceptance is written first.
      - bench run ``test=hazards`` (fill just before the load of its row)
-     - open
+     - pass
    * - S4
      - A MAC and a SAD loop take all four read slots in every cycle, so a
        store never gets a slot.
@@ -138,7 +138,7 @@ run has not been made yet.
      - An AXI chunk that has waited 16 cycles keeps the next slot that
        frees from new streams until it has moved.
      - bench run ``test=starve`` (store amid MAC and SAD streams)
-     - open
+     - pass
    * - S5
      - A ring write that arrives in the first ring cycle after the core
        reset is accepted and discarded, because the node's copy of the
@@ -148,4 +148,4 @@ run has not been made yet.
        until its copy of the core reset has cleared.
      - bench run ``test=ring`` (write in the first ring cycle after
        release)
-     - open
+     - pass
