@@ -20,3 +20,6 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(4) $(3)
 
 # equivalence of a netlist against the RTL: $(call prove,JOB)
 prove = $(EQUIV_TOOL) --config $(1)
+
+# equivalence targets
+include tools/equiv.mk

@@ -1,2 +1,2 @@
-# The router's own account of the worst late path of each register, on the global routes
-report_failing_paths -format tsv -file $::report_dir/5_groute_failing.tsv
+# The router's own account of the worst late path of each register
+report_failing_paths -format tsv -file $::report_dir/6_groute_failing.tsv

@@ -1,0 +1,2 @@
+# The router's own account of the worst late path of each register
+report_failing_paths -format tsv -file $::report_dir/6_groute_failing.tsv
