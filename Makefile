@@ -16,6 +16,7 @@ TOP_SDC := flow/sdc/vdsp_top_func.sdc
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/gds.mk
 
 RTL := $(wildcard rtl/*/*.sv)
 BENCH := $(wildcard tb/*.sv)
@@ -89,16 +90,21 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/vdsp_top.toml --early $(or $(TOP_PLACED_DEF),$(TOP_NETLIST)) \
 	    --out build/signoff/early-top
 
-# Layout check for CI, from an empty build folder: both levels synthesized and placed,
-# the top against the lane's slow view and globally routed, then the floorplan and
-# cell checks and the early sign-off of each placed level. The second make reads the
-# placed netlists, which the first one writes.
+# Layout check for CI, from an empty build folder: both levels synthesized, placed,
+# given their clock trees and routed in detail, the top on the lane's final views,
+# then the floorplan and cell checks, the sign-off checks of constraints, macros,
+# supplies, routing and slack on each routed level, and the proof of each level's
+# last netlist against the RTL. A miss fails unless signoff/pending lists it.
 LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
+LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing,slack,electrical,clocks
 ci-layout:
-	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) lane-views top-groute
+	$(MAKE) lane-final
+	$(MAKE) lane-views lane-gds
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-congestion
 	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) check-floorplan check-netlists
-	$(SIGNOFF) run signoff/vdsp_lane.toml --early $(LANE_DIR)/4_place.def --out build/signoff/vdsp_lane.early
-	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP_DIR)/4_place.def --out build/signoff/vdsp_top.early
+	$(SIGNOFF) run signoff/vdsp_lane.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-lane-layout
+	$(SIGNOFF) run signoff/vdsp_top.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-top-layout
+	$(MAKE) equiv-lane equiv-top
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vdsp_lane.toml -j 4

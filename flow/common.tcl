@@ -9,6 +9,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
 }
 set design $::env(DESIGN)
+set level [string map {vdsp_ ""} $design]
 set build_dir [file normalize $::env(BUILD_DIR)]
 set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir
@@ -82,12 +83,34 @@ proc set_wire_parasitics {} {
 }
 
 # stage database
+# Stages from the clock tree on read the constraints with the tree built, so
+# that the port budgets count from the registers' mean clock arrival.
 proc load_stage {stage} {
-  global build_dir sdc_file
+  global build_dir
   read_views
   read_db $build_dir/$stage.odb
-  read_sdc $sdc_file
+  set ::clock_tree_built [expr {[scan $stage %d] >= 5}]
+  read_constraints
   set_wire_parasitics
+}
+
+proc read_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # The flow leaves the scan enable free, so that the shift paths from each
+  # flip-flop to the next one's scan input get hold repair. The sign-off modes
+  # hold the enable by case analysis. Its own late paths into the scan
+  # flip-flops are the shift mode's, at a tenth of the clock.
+  set enable [get_ports -quiet $::scan_enable_port]
+  if {[llength $enable] > 0} {
+    unset_case_analysis $enable
+    set_false_path -setup -from $enable
+  }
+  run_hook constraints
 }
 
 proc save_stage {stage} {
@@ -339,4 +362,12 @@ proc report_vt_share {} {
     sta::report_line [format "cells %-2s %7d  %5.1f%%" $tag [dict get $counts $tag] \
                       [expr {100.0 * [dict get $counts $tag] / max($total, 1)}]]
   }
+}
+
+# insertion delay and skew of each clock
+proc report_clock_tree_figures {path} {
+  close [open $path w]
+  tee -file $path -append {report_clock_latency -include_internal_latency -digits 1}
+  tee -file $path -append {report_clock_skew -setup -digits 1}
+  tee -file $path -append {report_clock_skew -hold -digits 1}
 }

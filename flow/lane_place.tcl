@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 run_hook lane_global_place
 
+# scan chains
+source $flow_dir/scan_chains.tcl
+stitch_scan_chains $scan_chains $scan_strip_height $report_dir/scan_chains.txt
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports

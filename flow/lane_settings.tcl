@@ -52,3 +52,26 @@ set regfile_strap_offset 1.0
 # placement
 set place_density 0.66
 set setup_margin 0.0
+
+# scan chains
+# Four chains on clk, each from scan_in[n] to the flip-flop that drives
+# scan_out[n], over strips of 5.4 um (twenty rows).
+set scan_chains {
+  {0 scan_in[0] scan_out[0] clk}
+  {1 scan_in[1] scan_out[1] clk}
+  {2 scan_in[2] scan_out[2] clk}
+  {3 scan_in[3] scan_out[3] clk}
+}
+set scan_strip_height 5.4
+
+# clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 10.0
+set route_setup_margin 10.0
+
+# fillers
+# Decap cells placed after routing can break spacing to the wires, so the
+# gaps take plain fillers only, of each threshold voltage so that the implant
+# layers stay continuous along the rows.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

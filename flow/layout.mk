@@ -20,7 +20,7 @@ TOP_ENV = DESIGN=vdsp_top BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) \
   SDC_FILE=$(TOP_SDC) THREADS=$(LAYOUT_THREADS) LANE_DIR=$(LANE_DIR)
 LANE_PLACED_DEF = $(wildcard $(LANE_DIR)/4_place.def)
 TOP_PLACED_DEF = $(wildcard $(TOP_DIR)/4_place.def)
-LAYOUT_NETLISTS = $(wildcard $(LANE_DIR)/4_place.v $(TOP_DIR)/4_place.v)
+LAYOUT_NETLISTS = $(wildcard $(LANE_DIR)/4_place.v $(TOP_DIR)/4_place.v $(LANE_DIR)/8_final.v $(TOP_DIR)/8_final.v)
 
 LANE_COMMON = flow/common.tcl flow/lane_settings.tcl
 LANE_VIEWS = $(LANE_DIR)/vdsp_lane.lef $(foreach corner,slow typical fast,$(LANE_DIR)/vdsp_lane_$(corner).lib)
@@ -32,12 +32,21 @@ define run_stage
 	$(1) $(PNR) -exit $(3) > $(2)/logs/$(4).log 2>&1 || (tail -40 $(2)/logs/$(4).log; false)
 endef
 
-.PHONY: lane-place lane-views top-place top-groute layout-images check-floorplan
+.PHONY: lane-place lane-cts lane-groute lane-route lane-final lane-views top-place top-congestion \
+  top-cts top-groute top-route top-final layout-images check-floorplan
 
 lane-place: $(LANE_DIR)/4_place.odb
+lane-cts: $(LANE_DIR)/5_cts.odb
+lane-groute: $(LANE_DIR)/6_groute.odb
+lane-route: $(LANE_DIR)/7_route.odb
+lane-final: $(LANE_DIR)/8_final.odb
 lane-views: $(LANE_VIEWS)
 top-place: $(TOP_DIR)/4_place.odb
-top-groute: $(TOP_DIR)/5_groute.odb
+top-cts: $(TOP_DIR)/5_cts.odb
+top-groute: $(TOP_DIR)/6_groute.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-final: $(TOP_DIR)/8_final.odb
+top-congestion: $(TOP_DIR)/4_congestion.odb
 layout-images: $(IMAGE_DIR)/vdsp_lane_placed.png $(IMAGE_DIR)/vdsp_top_placed.png \
   $(IMAGE_DIR)/vdsp_top_congestion.png
 
@@ -57,18 +66,36 @@ $(LANE_DIR)/2_scan.odb: $(LANE_DIR)/1_floorplan.odb flow/scan_swap.tcl
 $(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/2_scan.odb flow/lane_pdn.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/lane_pdn.tcl,3_pdn)
 
-$(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_pdn.odb $(LANE_DIR)/dont_use.txt flow/lane_place.tcl
+$(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_pdn.odb $(LANE_DIR)/dont_use.txt flow/lane_place.tcl flow/scan_chains.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/lane_place.tcl,4_place)
 
+# lane clock tree, routing and final stage
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb flow/cts.tcl
+	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/cts.tcl,5_cts)
+
+$(LANE_DIR)/6_groute.odb: $(LANE_DIR)/5_cts.odb flow/groute.tcl
+	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/groute.tcl,6_groute)
+
+$(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_groute.odb flow/route.tcl
+	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/route.tcl,7_route)
+
+$(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef \
+    $(LANE_DIR)/8_final.sdc &: \
+    $(LANE_DIR)/7_route.odb flow/final.tcl
+	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/final.tcl,8_final)
+
 # The abstract is written in the slow corner's session, and each corner's timing view
-# in a session of its own.
-$(LANE_DIR)/vdsp_lane.lef $(LANE_DIR)/vdsp_lane_slow.lib &: $(LANE_DIR)/4_place.odb \
-    flow/lane_abstract.tcl $(LANE_SDC)
-	$(call run_stage,$(LANE_ENV) CORNER=slow,$(LANE_DIR),flow/lane_abstract.tcl,views_slow)
+# in a session of its own, from the final stage unless LANE_VIEW_STAGE names an
+# earlier one, such as 5_cts, for a top that starts before the lane is routed.
+LANE_VIEW_STAGE ?= 8_final
+LANE_VIEW_ENV = $(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE)
+$(LANE_DIR)/vdsp_lane.lef $(LANE_DIR)/vdsp_lane_slow.lib &: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb \
+    flow/abstract.tcl $(LANE_SDC)
+	$(call run_stage,$(LANE_VIEW_ENV) CORNER=slow,$(LANE_DIR),flow/abstract.tcl,views_slow)
 
 $(LANE_DIR)/vdsp_lane_typical.lib $(LANE_DIR)/vdsp_lane_fast.lib: $(LANE_DIR)/vdsp_lane_%.lib: \
-    $(LANE_DIR)/4_place.odb flow/lane_abstract.tcl $(LANE_SDC)
-	$(call run_stage,$(LANE_ENV) CORNER=$*,$(LANE_DIR),flow/lane_abstract.tcl,views_$*)
+    $(LANE_DIR)/$(LANE_VIEW_STAGE).odb flow/abstract.tcl $(LANE_SDC)
+	$(call run_stage,$(LANE_VIEW_ENV) CORNER=$*,$(LANE_DIR),flow/abstract.tcl,views_$*)
 
 # top
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_DIR)/vdsp_lane.lef \
@@ -81,11 +108,42 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb flow/scan_swap.tcl
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top_pdn.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_pdn.tcl,3_pdn)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/dont_use.txt flow/top_place.tcl
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/dont_use.txt flow/top_place.tcl flow/scan_chains.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_place.tcl,4_place)
 
-$(TOP_DIR)/5_groute.odb: $(TOP_DIR)/4_place.odb flow/top_groute.tcl
-	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_groute.tcl,5_groute)
+$(TOP_DIR)/4_congestion.odb: $(TOP_DIR)/4_place.odb flow/top_congestion.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/top_congestion.tcl,4_congestion)
+
+# top clock tree, routing and final stage
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/cts.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/cts.tcl,5_cts)
+
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_cts.odb flow/groute.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/groute.tcl,6_groute)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb flow/route.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/route.tcl,7_route)
+
+$(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef \
+    $(TOP_DIR)/8_final.sdc &: \
+    $(TOP_DIR)/7_route.odb flow/final.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/final.tcl,8_final)
+
+# top hand-off views, from the final stage, one corner a session
+TOP_VIEWS = $(TOP_DIR)/vdsp_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/vdsp_top_$(corner).lib)
+TOP_VIEW_ENV = $(TOP_ENV) VIEW_STAGE=8_final
+$(TOP_DIR)/vdsp_top.lef $(TOP_DIR)/vdsp_top_slow.lib &: $(TOP_DIR)/8_final.odb flow/abstract.tcl $(TOP_SDC)
+	$(call run_stage,$(TOP_VIEW_ENV) CORNER=slow,$(TOP_DIR),flow/abstract.tcl,views_slow)
+
+$(TOP_DIR)/vdsp_top_typical.lib $(TOP_DIR)/vdsp_top_fast.lib: $(TOP_DIR)/vdsp_top_%.lib: \
+    $(TOP_DIR)/8_final.odb flow/abstract.tcl $(TOP_SDC)
+	$(call run_stage,$(TOP_VIEW_ENV) CORNER=$*,$(TOP_DIR),flow/abstract.tcl,views_$*)
+
+# Hand-off of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE_DIR)/8_final.gds $(TOP_DIR)/8_final.gds \
+  $(LANE_DIR)/8_final.sdc $(TOP_DIR)/8_final.sdc
 
 # pictures
 # Cells are drawn only where they span a pixel or more, so each picture is drawn at four
@@ -105,9 +163,9 @@ $(IMAGE_DIR)/vdsp_lane_placed.png: $(LANE_DIR)/4_place.odb flow/picture.tcl
 $(IMAGE_DIR)/vdsp_top_placed.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
 	$(call draw_picture,$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def,720,$(TOP_DIR),picture)
 
-$(IMAGE_DIR)/vdsp_top_congestion.png: $(TOP_DIR)/5_groute.odb flow/picture.tcl
+$(IMAGE_DIR)/vdsp_top_congestion.png: $(TOP_DIR)/4_congestion.odb flow/picture.tcl
 	$(call draw_picture,$(TOP_ENV) DEF_FILE=$(TOP_DIR)/4_place.def \
-	  CONGESTION_FILE=$(TOP_DIR)/reports/5_groute_congestion.rpt,720,$(TOP_DIR),picture_congestion)
+	  CONGESTION_FILE=$(TOP_DIR)/reports/4_congestion_congestion.rpt,720,$(TOP_DIR),picture_congestion)
 
 # floorplan targets
 check-floorplan: $(LANE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb

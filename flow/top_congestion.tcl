@@ -1,4 +1,4 @@
-# Top global route: congestion over the band and the lane boundaries
+# Top congestion check: a global route of the placement for congestion over the band and the lane boundaries
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_place
@@ -7,13 +7,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A route that ends with overflow is kept, so that its congestion can be
 # read and drawn. The router writes its congestion report only where gcell
 # edges overflow, so an empty one stands for a route without overflow.
-set congestion_report $report_dir/5_groute_congestion.rpt
+set congestion_report $report_dir/4_congestion_congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -verbose -congestion_report_file $congestion_report
 if {![file exists $congestion_report]} {
   close [open $congestion_report w]
 }
-tee -file $report_dir/5_groute.rpt {report_wire_length -global_route -summary}
+tee -file $report_dir/4_congestion.rpt {report_wire_length -global_route -summary}
 
 # crossings at the lane boundaries
 # Counts the signal nets that cross the middle of each channel between
@@ -63,7 +63,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set stream [open $report_dir/5_groute.rpt a]
+set stream [open $report_dir/4_congestion.rpt a]
 for {set index 0} {$index < [llength $boundaries]} {incr index} {
   puts $stream [format "boundary lane%d-lane%d at x %.3f um: %d nets cross in the band" $index \
                   [expr {$index + 1}] [microns [lindex $boundaries $index]] [lindex $counts $index]]
@@ -74,7 +74,7 @@ close $stream
 # The routes give each net its layers, so the lane crossings are timed on
 # M7 and the band's long wires on the layers that carry them.
 estimate_parasitics -global_routing
-report_stage 5_groute_timing
+report_stage 4_congestion_timing
 
-run_hook top_groute
-save_stage 5_groute
+run_hook top_congestion
+save_stage 4_congestion

@@ -116,8 +116,9 @@ foreach {name corners patterns} $placement_regions {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $inst_name]} {
         $group addInst $inst
         incr members
         break

@@ -36,7 +36,12 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
 # The lane's M6 straps are its supply pins, joined from the M7 straps above.
-define_pdn_grid -name lane_grid -macro -cells $lane_cell -grid_over_boundary
+# The channels between lanes hold no rows, and the lanes' exchange pins on
+# M4 and M6 face each other across them, so the halo keeps the core's M5
+# and M6 straps away from the lanes' sides, as far as the rows of the side
+# columns allow, 3 um.
+define_pdn_grid -name lane_grid -macro -cells $lane_cell -grid_over_boundary \
+  -halo [list $macro_halo_x 0 $macro_halo_x 0]
 add_pdn_connect -grid lane_grid -layers {M6 M7} -cut_pitch 0.078
 
 # window macros

@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 run_hook top_global_place
 
+# scan chains
+source $flow_dir/scan_chains.tcl
+stitch_scan_chains $scan_chains $scan_strip_height $report_dir/scan_chains.txt
+
 # The regions steer global placement only, and are dropped before repair.
 # The legalizer keeps every cell outside a region's group out of it, so the
 # port buffers and repair buffers of a region's nets would be pushed out to

@@ -12,7 +12,7 @@ set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/${lane_ce
 set core_margin 1.08
 set west_column 60.0
 set east_column 44.0
-set south_band 90.0
+set south_band 110.0
 set north_strip 10.0
 set lane_channel 12.0
 set pin_file $flow_dir/pins/vdsp_top.pins
@@ -39,10 +39,20 @@ set window_pin_keepout 5.0
 # registers 0.2 to 0.5 mm away from the pins. The AXI pin registers, those
 # of the write slice and the read capture, are held in the north strip
 # under their pins, and the host operation port beside its pins, for the
-# same reason. Boxes are Tcl expressions over the floorplan.
+# same reason. Boxes are Tcl expressions over the floorplan, and patterns match
+# instance names without their escapes, with ? standing for a bracket.
+#
+# The regions keep all other cells out, so those of the window are small. The
+# row registers of each window macro take its read data, which
+# leaves the macro late, so they stand beside its pins, in the gap between the
+# two macros of the pair. Left to itself, the placer put them up to 320 um from
+# their macros.
 set result_region_width 24.0
 set host_region_width 24.0
 set host_region_height 78.0
+set window_inner_x 38.5
+set window_top 47.9
+set row_region_width 16.0
 set placement_regions {
   host_result_corner {$core_margin $core_margin {$core_margin + $result_region_width} {$lane_y0 - $macro_halo_y}}
     {u_host_result.*}
@@ -54,6 +64,22 @@ set placement_regions {
      u_axi_master.u_read.rready_q*}
   host_operation {$core_margin $lane_y0 {$core_margin + $host_region_width} {$lane_y0 + $host_region_height}}
     {u_host_if.*}
+  window_rows_0w {{[lindex $lane_x 0] + $window_inner_x} $core_margin {[lindex $lane_x 0] + $window_inner_x + $row_region_width} $window_top}
+    {u_window.g_row?0?.*}
+  window_rows_0e {{[lindex $lane_x 0] + $lane_width - $window_inner_x - $row_region_width} $core_margin {[lindex $lane_x 0] + $lane_width - $window_inner_x} $window_top}
+    {u_window.g_row?4?.*}
+  window_rows_1w {{[lindex $lane_x 1] + $window_inner_x} $core_margin {[lindex $lane_x 1] + $window_inner_x + $row_region_width} $window_top}
+    {u_window.g_row?1?.*}
+  window_rows_1e {{[lindex $lane_x 1] + $lane_width - $window_inner_x - $row_region_width} $core_margin {[lindex $lane_x 1] + $lane_width - $window_inner_x} $window_top}
+    {u_window.g_row?5?.*}
+  window_rows_2w {{[lindex $lane_x 2] + $window_inner_x} $core_margin {[lindex $lane_x 2] + $window_inner_x + $row_region_width} $window_top}
+    {u_window.g_row?2?.*}
+  window_rows_2e {{[lindex $lane_x 2] + $lane_width - $window_inner_x - $row_region_width} $core_margin {[lindex $lane_x 2] + $lane_width - $window_inner_x} $window_top}
+    {u_window.g_row?6?.*}
+  window_rows_3w {{[lindex $lane_x 3] + $window_inner_x} $core_margin {[lindex $lane_x 3] + $window_inner_x + $row_region_width} $window_top}
+    {u_window.g_row?3?.*}
+  window_rows_3e {{[lindex $lane_x 3] + $lane_width - $window_inner_x - $row_region_width} $core_margin {[lindex $lane_x 3] + $lane_width - $window_inner_x} $window_top}
+    {u_window.g_row?7?.*}
 }
 
 # taps
@@ -102,3 +128,26 @@ set setup_margin 0.0
 set crossing_max_pins 8
 set crossing_buffer BUFx4f_ASAP7_75t_R
 set crossing_foot_depth 3.0
+
+# scan chains
+# Three chains on clk and one on ring_clk, from scan_in[16] to [19] to the
+# cells that drive scan_out[16] to [19]. The lanes' chains pass through the
+# other sixteen ports.
+set scan_chains {
+  {16 scan_in[16] scan_out[16] clk}
+  {17 scan_in[17] scan_out[17] clk}
+  {18 scan_in[18] scan_out[18] clk}
+  {19 scan_in[19] scan_out[19] ring_clk}
+}
+set scan_strip_height 10.8
+
+# clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 10.0
+set route_setup_margin 10.0
+
+# Decap cells placed after routing can break spacing to the wires, so the
+# gaps take plain fillers only, of each threshold voltage so that the implant
+# layers stay continuous along the rows.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

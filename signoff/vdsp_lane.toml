@@ -6,8 +6,8 @@ layout = "build/vdsp_lane"
 
 [files]
 synth = "build/synth/vdsp_lane/vdsp_lane.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/8_final.def"
+gds = "$layout/8_final.gds"
 
 # modes
 [[mode]]

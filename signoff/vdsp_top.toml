@@ -10,8 +10,8 @@ lane_fast = "build/vdsp_lane/vdsp_lane_fast.lib"
 
 [files]
 synth = "build/synth/vdsp_top/vdsp_top.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/8_final.def"
+gds = "$layout/8_final.gds"
 
 # modes
 [[mode]]
@@ -106,7 +106,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "vdsp_lane"
 lef = "$lane/vdsp_lane.lef"
-gds = "$lane/6_final.gds"
+gds = "$lane/8_final.gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 # scan

@@ -65,7 +65,7 @@ floorplan and banned-cell checks and `signoff run --early` on each placed
 level.
 
 Other targets: `make synth`, `make lane-place`, `make top-place`,
-`make top-groute`, `make sim` (the bench in the simulator), `make signoff`.
+`make top-congestion`, `make sim` (the bench in the simulator), `make signoff`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys, KLayout, Python 3,
