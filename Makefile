@@ -17,6 +17,7 @@ TOP_SDC := flow/sdc/vdsp_top_func.sdc
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/gds.mk
+-include flow/checks.mk
 
 RTL := $(wildcard rtl/*/*.sv)
 BENCH := $(wildcard tb/*.sv)
