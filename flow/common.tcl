@@ -22,32 +22,42 @@ set netlist_file $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
 
 # kit views
-# The layout is timed at the slow corner. A session with CORNER set to
-# typical or fast loads that corner alone, to write the lane's view there.
+# Placement is timed at the slow corner. From the clock tree on, the stages
+# time and repair the slow and the fast corner together, so that hold is
+# mended where it is tightest. A session with CORNER set loads that corner
+# alone, to write a level's view there.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corner_codes [dict create slow SS typical TT fast FF]
 if {![dict exists $corner_codes $corner]} {
   error "unknown corner $corner"
 }
-set code [dict get $corner_codes $corner]
 set lib_dir $platform_dir/lib/NLDM
 set site_name asap7sc7p5t
 set vt_tags {R L SL}
-set corner_libs {}
-foreach vt {RVT LVT SLVT} {
-  lappend corner_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+
+proc corner_libs {corner} {
+  global lib_dir corner_codes
+  set code [dict get $corner_codes $corner]
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  return $libs
 }
 
 # level settings
 source $flow_dir/[string map {vdsp_ ""} $design]_settings.tcl
 
-proc read_views {} {
-  global platform_dir lib_dir vt_tags corner_libs macro_cells block_views
+proc read_views {{corners {}}} {
+  global platform_dir lib_dir vt_tags macro_cells block_views corner
+  if {[llength $corners] == 0} {
+    set corners [list $corner]
+  }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag $vt_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -58,14 +68,25 @@ proc read_views {} {
   foreach {lef lib} $block_views {
     read_lef $lef
   }
-  foreach lib $corner_libs {
-    read_liberty $lib
+
+  # The macros have one view, which serves every corner.
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach cell $macro_cells {
-    read_liberty $lib_dir/$cell.lib
-  }
-  foreach {lef lib} $block_views {
-    read_liberty $lib
+  foreach view_corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $view_corner]
+    }
+    foreach lib [corner_libs $view_corner] {
+      read_liberty {*}$corner_option $lib
+    }
+    foreach cell $macro_cells {
+      read_liberty {*}$corner_option $lib_dir/$cell.lib
+    }
+    foreach {lef lib} $block_views {
+      read_liberty {*}$corner_option [format $lib $view_corner]
+    }
   }
 }
 
@@ -87,7 +108,11 @@ proc set_wire_parasitics {} {
 # that the port budgets count from the registers' mean clock arrival.
 proc load_stage {stage} {
   global build_dir
-  read_views
+  if {[info exists ::env(CORNER)] || [scan $stage %d] < 4} {
+    read_views
+  } else {
+    read_views {slow fast}
+  }
   read_db $build_dir/$stage.odb
   set ::clock_tree_built [expr {[scan $stage %d] >= 5}]
   read_constraints

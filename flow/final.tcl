@@ -1,7 +1,7 @@
 # Final reports and hand-off: extracted parasitics, netlist and timing
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_route
+load_stage 7_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The database and the DEF are written before extraction.

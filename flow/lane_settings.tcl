@@ -75,3 +75,7 @@ set route_setup_margin 10.0
 # gaps take plain fillers only, of each threshold voltage so that the implant
 # layers stay continuous along the rows.
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# routed repair
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0

@@ -79,9 +79,12 @@ $(LANE_DIR)/6_groute.odb: $(LANE_DIR)/5_cts.odb flow/groute.tcl
 $(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_groute.odb flow/route.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/route.tcl,7_route)
 
+$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.odb flow/eco.tcl
+	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/eco.tcl,7_eco)
+
 $(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef \
     $(LANE_DIR)/8_final.sdc &: \
-    $(LANE_DIR)/7_route.odb flow/final.tcl
+    $(LANE_DIR)/7_eco.odb flow/final.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/final.tcl,8_final)
 
 # The abstract is written in the slow corner's session, and each corner's timing view
@@ -124,9 +127,12 @@ $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_cts.odb flow/groute.tcl
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb flow/route.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/route.tcl,7_route)
 
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb flow/eco.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/eco.tcl,7_eco)
+
 $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef \
     $(TOP_DIR)/8_final.sdc &: \
-    $(TOP_DIR)/7_route.odb flow/final.tcl
+    $(TOP_DIR)/7_eco.odb flow/final.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/final.tcl,8_final)
 
 # top hand-off views, from the final stage, one corner a session

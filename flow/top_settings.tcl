@@ -3,7 +3,8 @@
 # views
 set lane_cell vdsp_lane
 set macro_cells {fakeram7_64x256}
-set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/${lane_cell}_$corner.lib]
+# The lane's Liberty name holds %s for the corner.
+set block_views [list $::env(LANE_DIR)/$lane_cell.lef $::env(LANE_DIR)/${lane_cell}_%s.lib]
 
 # floorplan
 # The outline follows from the lane's size: the west column, four lanes
@@ -151,3 +152,7 @@ set route_setup_margin 10.0
 # gaps take plain fillers only, of each threshold voltage so that the implant
 # layers stay continuous along the rows.
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# routed repair
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0

@@ -82,3 +82,10 @@ reason = "the lane has no reset synchronizer to bypass; the port keeps the lane'
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# scan input in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_in is held still outside shift; in functional mode it reaches only the register that drives scan_out, which nothing inside reads, so the path is left untimed there and the shift mode times it"

@@ -165,3 +165,10 @@ reason = "the frame holds still from the request's rise until the acknowledge ha
 scheme = "qualified"
 from = ["u_cfg_regs.read_value*"]
 reason = "the read value is loaded before the acknowledge rises and holds until the request falls; the node takes it only once the synchronized acknowledge is high"
+
+# scan input in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_in is held still outside shift; in functional mode it reaches only the register that drives scan_out, which nothing inside reads, so the path is left untimed there and the shift mode times it"

@@ -62,9 +62,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The lane's timing views keep the scan inputs' arcs, since the top times its chains
 # through the lanes in its own shift mode.
 if {![info exists ::timing_views]} {
-  # scan_in feeds only the chains, which shift only while scan_en is high, so we
-  # leave these paths to the shift mode, which times them.
-  set_false_path -from [get_ports {scan_in[*]}]
+  # scan_in feeds only the chains and the register that drives scan_out, and it is
+  # held still outside shift, so we leave its late paths to the shift mode. Its
+  # early paths stay, so that the layout mends their hold for shift too.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # The chains' last flip-flops drive scan_out, which only the shift mode reads, so we

@@ -65,9 +65,10 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 435 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# scan_in feeds only the chains, which shift only while scan_en is high, so we leave
-# these paths to the shift mode, which times them.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_in feeds only the chains and, through each lane, the register that drives
+# scan_out, and it is held still outside shift, so we leave its late paths to the
+# shift mode. Its early paths stay, so that the layout mends their hold for shift too.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # The chains' last flip-flops drive scan_out, which only the shift mode reads, so we
 # leave these paths to that mode.
