@@ -535,16 +535,18 @@ so every register behind it changes only at a clock edge.
 
 Let A be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low. The top's registers are reset at edge A+2 and at every later edge of
-the reset, and the lanes' one edge later. From edge A+2 on, ``host_op_ready``,
+the reset, and the lanes' two edges later, since the control broadcast and
+the lane's own input each register the reset once more. From edge A+2 on, ``host_op_ready``,
 ``fill_ready``, ``host_res_valid``, ``res_valid``, ``axi_awvalid``,
 ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low.
 A transfer taken at any edge up to A+2 is lost with everything else in
 flight.
 
 Let R be the first rising edge at which ``rst_n`` is sampled high again. The
-top's registers run from edge R+2 and the lanes' from R+3. The ready outputs
+top's registers run from edge R+2 and the lanes' from R+4. The ready outputs
 rise after edge R+2, so the first instruction or fill can be taken at edge
-R+3, and it is carried out normally. Vector registers, accumulators and the
+R+3, and it is carried out normally, since its control reaches the lanes
+two edges after issue, at R+5 at the earliest. Vector registers, accumulators and the
 window contents are not cleared by reset and are undefined after power-up.
 The configuration registers return to their reset values.
 
@@ -555,7 +557,7 @@ cycles after it leaves reset.
 
 The minimum length of ``rst_n`` is 30 ns, which is three ``ring_clk``
 periods and covers the ring node's two-stage copy of the core reset, as well
-as the three cycles of synchronization and lane registering and the two
+as the four cycles of synchronization and lane registering and the two
 gated clock edges that the core needs (about 5 ns at 1.15 GHz). The minimum
 length of ``ring_rst_n`` is 30 ns too. Both may be asserted together.
 
