@@ -83,7 +83,8 @@
       "+test=axi",
       "+test=ring",
       "+test=mixed +seed=3",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,10 +21,12 @@ module vdsp_tb;
   localparam logic [4:0] OP_ALU_VV = 5'h01;
   localparam logic [4:0] OP_ALU_VS = 5'h02;
   localparam logic [4:0] OP_SAD = 5'h06;
+  localparam logic [4:0] OP_SHUFFLE = 5'h07;
   localparam logic [4:0] OP_WINDOW_LOAD = 5'h09;
   localparam logic [4:0] OP_LOAD = 5'h0a;
   localparam logic [4:0] OP_STORE = 5'h0b;
   localparam logic [4:0] OP_FENCE = 5'h0c;
+  localparam logic [4:0] OP_UNKNOWN = 5'h1f;
   localparam logic [11:0] FUNC_INDEX = 12'd11;
 
   // ring frames and registers
@@ -715,6 +717,27 @@ module vdsp_tb;
       register_model[vd][n] = register_model[vs1][n] + register_model[vs2][n];
   endfunction
 
+  function automatic void model_shuffle(input logic [4:0] vd, input logic [4:0] vs1, input logic [4:0] vs2);
+    logic [7:0] selected [0:1023];
+    add_insn(encode(OP_SHUFFLE, vd, vs1, vs2, 12'd0), 64'd0);
+    for (int n = 0; n < 1024; n++) begin
+      int row_start;
+      row_start = n - n % 128;
+      case (register_model[vs2][n][6:5])
+        2'd0: selected[n] = register_model[vs1][n];
+        2'd1: selected[n] = n - 32 >= row_start ? register_model[vs1][n - 32] : 8'd0;
+        2'd2: selected[n] = n + 32 < row_start + 128 ? register_model[vs1][n + 32] : 8'd0;
+        default: selected[n] = 8'd0;
+      endcase
+    end
+    for (int n = 0; n < 1024; n++)
+      register_model[vd][n] = selected[n - n % 32 + int'(register_model[vs2][n][4:0])];
+  endfunction
+
+  function automatic void model_nop();
+    add_insn(encode(OP_UNKNOWN, 5'd0, 5'd0, 5'd0, 12'd0), 64'd0);
+  endfunction
+
   function automatic void model_fence(input logic [63:0] scalar);
     add_insn(encode(OP_FENCE, 5'd0, 5'd0, 5'd0, 12'd0), scalar);
     host_expected[host_count] = scalar;
@@ -786,6 +809,7 @@ module vdsp_tb;
     begin_program("latency sources");
     model_load(5'd1, 40'h06000);
     model_load(5'd2, 40'h06400);
+    model_load(5'd7, 40'h06800);
     model_fence(64'h1a7e_0001);
     run_own_program(20000);
     begin_program("latency of a SAD");
@@ -799,6 +823,55 @@ module vdsp_tb;
     model_fence(64'h1a7e_0005);
     run_own_program(20000);
     chained = host_cycle[0] - accept_cycle[1];
+  endtask
+
+  // A SAD whose second source is the destination of an addition accepted
+  // one to three edges before it, with instructions of no effect in between.
+  // Its reads of that source may start one chunk behind the addition's
+  // writes and no earlier, so the result is due at the 26th edge after the
+  // addition was accepted whatever the spacing. The first source sits in a
+  // read slot that only a delay of 0 leaves free, so the one passing choice
+  // is (0, 3), (0, 2) or (0, 1).
+  task automatic measure_second_source(input int spacing, input logic [4:0] vs1, output int latency);
+    begin_program($sformatf("latency of a SAD %0d edges behind an addition", spacing));
+    model_add(5'd3, 5'd1, 5'd2);
+    for (int i = 1; i < spacing; i++)
+      model_nop();
+    model_sad(vs1, 5'd3, 1'b0, 64'(16'h1a7e + spacing));
+    model_fence(64'h1a7e_0010);
+    run_own_program(20000);
+    latency = host_cycle[0] - accept_cycle[0];
+  endtask
+
+  // An addition and a shuffle whose first source is the destination of a
+  // window load accepted one to three edges earlier. The first source is
+  // read 3, 2 or 1 cycles late behind the load, the second at once, and the
+  // second operand waits that long in the unit's alignment chain.
+  task automatic run_first_source_late();
+    begin_program("sources behind a window load");
+    model_load(5'd7, 40'h06800);
+    model_index(5'd11, 5'd7, 8'h3d);
+    for (int r = 0; r < 8; r++)
+      add_fill(0, 6'(16 + r), 1'b0, random_row());
+    model_fence(64'h1a7e_0020);
+    run_own_program(20000);
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        string kind;
+        kind = unit == 0 ? "addition" : "shuffle";
+        begin_program($sformatf("%s %0d edges behind a window load", kind, spacing));
+        model_window_load(5'd3, 6'd16, 7'd0);
+        for (int i = 1; i < spacing; i++)
+          model_nop();
+        if (unit == 0)
+          model_add(5'd8, 5'd3, 5'd7);
+        else
+          model_shuffle(5'd8, 5'd3, 5'd11);
+        model_store(5'd8, 40'h07000 + 40'(spacing * 2 + unit) * 40'h400);
+        model_fence(64'h1a7e_0021);
+        run_own_program(20000);
+      end
+    end
   endtask
 
   // running a program
@@ -1060,6 +1133,7 @@ module vdsp_tb;
   task automatic run_hazards();
     int alone;
     int chained;
+    int behind;
     memory_mode = MODE_RANDOM;
     run_case("hazards", 100000);
     measure_latency(alone, chained);
@@ -1074,6 +1148,16 @@ module vdsp_tb;
       fail($sformatf("latency: SAD result %0d cycles after acceptance from an idle machine, expected 22", alone));
     if (chained != 25)
       fail($sformatf("latency: chained SAD result %0d cycles after acceptance, expected 25", chained));
+
+    // the second source chained, with the first one read at once
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      measure_second_source(spacing, spacing == 1 ? 5'd1 : spacing == 2 ? 5'd2 : 5'd7, behind);
+      $display("latency: SAD %0d edges behind an addition, result %0d cycles after the addition", spacing, behind);
+      if (behind != 26)
+        fail($sformatf("latency: SAD %0d edges behind an addition, result %0d cycles after the addition, expected 26",
+                       spacing, behind));
+    end
+    run_first_source_late();
   endtask
 
   // Both result ports stop for 64 cycles each time results start to flow.
@@ -1322,9 +1406,17 @@ module vdsp_tb;
       taken = ring_sent;
       ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'(attr)));
       wait (ring_sent != taken);
-      #(real'(step) * 6.3);
-      ring_reset(RESET_MIN_NS);
-      wait_cycles(8);
+
+      // The first steps put the reset into the ring cycle in which the frame
+      // was taken, while the request to the core is still rising.
+      #(1.0 + real'(step) * 6.3);
+      ring_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      ring_rst_n = 1'b1;
+
+      // The frame is lost without a reply, so the node must stay silent
+      // while the core side finishes its half of the handshake.
+      repeat (24) @(posedge ring_clk);
       while (ring.pending() > 0) begin
         reply = ring.take();
         if (reply !== frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'(attr)))
@@ -1432,6 +1524,7 @@ module vdsp_tb;
 
   // main sequence
   initial begin
+    vdsp_pkg::reset_applied = 1'b0;
     errors = 0;
     cycle = 0;
     driving = 1'b0;
@@ -1516,6 +1609,10 @@ module vdsp_tb;
     #(test == "reset" ? RESET_MIN_NS : 50.0);
     memory.set_seed(64'h3c6e_f372_fe94_f82b ^ 64'(seed));
     ring.set_seed(64'ha54f_f53a_5f1d_36f1 ^ 64'(seed));
+
+    // Both synchronizers and the lanes' reset flip-flops have flushed their
+    // start state by now, so the design's assertions may judge from here.
+    vdsp_pkg::reset_applied = 1'b1;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_cycles(8);

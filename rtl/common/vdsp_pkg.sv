@@ -79,4 +79,11 @@ package vdsp_pkg;
   localparam int AXI_WAIT_LIMIT = 16;
   localparam int FILL_WAIT_LIMIT = 16;
 
+  // The assertions judge nothing while this is low. A bench that starts the
+  // design from a random state clears it at time zero and sets it once the
+  // first reset has reached every register, since the reset synchronizers
+  // themselves start random. Only assertions read it, so synthesis drops it
+  // along with them.
+  bit reset_applied = 1'b1;
+
 endpackage

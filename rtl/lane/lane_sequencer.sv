@@ -213,8 +213,10 @@ module lane_sequencer
       end
     end
 
-    a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(readers));
-    a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(writers));
+    a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+      $onehot0(readers));
+    a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+      $onehot0(writers));
   end
 
 endmodule

@@ -90,7 +90,7 @@ module vector_file
   // pins one cycle earlier, so the window data reaches the bank six cycles
   // after its address register.
   for (genvar b = 0; b < 4; b++) begin : g_load_check
-    a_load_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_load_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
       write_enable[b] && write_select[b][3] |-> write_data[b] == $past(load_data));
   end
 

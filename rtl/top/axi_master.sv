@@ -282,11 +282,11 @@ module axi_master (
   assign axi_arprot = prot_q;
 
   // checks
-  queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(axi_cmd_valid && queue_count_q == 3'd4));
-  one_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(awvalid_q && arvalid_q));
-  response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !response_in || stores_open_q != 3'd0);
 
 endmodule

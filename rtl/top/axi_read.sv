@@ -292,15 +292,15 @@ module axi_read (
   assign load_data = load_data_q;
 
   // checks
-  rlast_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rlast_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !beat_in || (rlast_q == (beat_index_q == 4'(BEATS - 1))));
-  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !load_grant || request_q);
-  staging_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  staging_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     occupied_q <= 3'd4);
-  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !beat_in || pending_q != 7'd0);
-  stage_one_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  stage_one_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     $onehot0(stage_write_q));
 
 endmodule

@@ -223,9 +223,9 @@ module axi_write (
   assign store_chunk = store_chunk_q;
 
   // checks
-  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !store_grant || request_q);
-  capture_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  capture_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !capture || !slot_full_q[capture_slot_q]);
 
 endmodule

@@ -1008,58 +1008,62 @@ module issue_ctl (
                         && !axi_load_request && !axi_store_request
                         && load_wait_q == 5'd0 && store_wait_q == 5'd0;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(head_valid && is_known && machine_idle) || issue);
+  a_idle_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(head_valid && is_known && machine_idle) || issue);
 
-      // one operation a cycle, and no direction twice in a row
-      assert (!(issue && (load_grant || store_grant)));
-      assert (!(load_grant && load_grant_q));
-      assert (!(store_grant && store_grant_q));
+  // one operation a cycle, and no direction twice in a row
+  a_one_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(issue && (load_grant || store_grant)));
+  a_load_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(load_grant && load_grant_q));
+  a_store_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(store_grant && store_grant_q));
 
-      // chunks move in order 0 to 7, and a lock is never taken twice
-      assert (!load_grant || axi_load_chunk == load_count_q);
-      assert (!store_grant || axi_store_chunk == store_count_q);
-      assert ((lock_set & lock_q) == '0);
+  // chunks move in order 0 to 7, and a lock is never taken twice
+  a_load_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !load_grant || axi_load_chunk == load_count_q);
+  a_store_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !store_grant || axi_store_chunk == store_count_q);
+  a_lock_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    (lock_set & lock_q) == '0);
 
-      // the head's records and decode equal those formed from the head itself
-      if (head_valid) begin
-        assert (head_q == decode(head_insn));
-        assert (source1_record == producer_q[vs1] && source1_lock == lock_q[vs1]);
-        assert (source2_record == producer_q[vs2] && source2_lock == lock_q[vs2]);
-        assert (dest_record == producer_q[vd] && dest_lock == lock_q[vd]);
-      end
+  // the head's records and decode equal those formed from the head itself
+  a_head_decode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    head_valid |-> head_q == decode(head_insn));
+  a_source1_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    head_valid |-> source1_record == producer_q[vs1] && source1_lock == lock_q[vs1]);
+  a_source2_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    head_valid |-> source2_record == producer_q[vs2] && source2_lock == lock_q[vs2]);
+  a_dest_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    head_valid |-> dest_record == producer_q[vd] && dest_lock == lock_q[vd]);
 
-      // counters stay in range
-      assert (command_count_q <= AXI_COMMANDS);
-      assert (host_credit_q <= CREDITS);
-      assert (res_credit_q <= CREDITS);
-    end
-  end
+  // counters stay in range
+  a_command_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    command_count_q <= AXI_COMMANDS);
+  a_host_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    host_credit_q <= CREDITS);
+  a_res_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    res_credit_q <= CREDITS);
 
   // No two streams hold one slot in overlapping cycles: every claim starts
   // at or after the busy-until of its slot, and two claims of one cycle take
   // different slots unless both read one register with the same delay.
-  always_ff @(posedge clk) begin
-    if (rst_n && issue) begin
-      for (int j = 0; j < 4; j++) begin
-        for (int d = 0; d <= MAX_READ_DELAY; d++) begin
-          if (delay1_hot[d] && read_hit1[j][d]) begin
-            assert (read_slot_q[j][READ_OFFSET + d]);
-          end
-          if (delay2_hot[d] && read_hit2[j][d]) begin
-            assert (read_slot_q[j][READ_OFFSET + d]);
-          end
-          if (max_hot[d] && write_hit[j][d]) begin
-            assert (write_slot_q[j][write_late ? WRITE_OFFSET_SHUFFLE + d : WRITE_OFFSET_ALU + d]);
-          end
-        end
-        if (reads2 && !same_source) begin
-          assert (!(|(delay1_hot & read_hit1[j]) && |(delay2_hot & read_hit2[j])));
-        end
-      end
-      assert (max_hot != 4'd0 && (max_hot & (max_hot - 4'd1)) == 4'd0);
+  for (genvar j = 0; j < 4; j++) begin : g_slot_check
+    for (genvar d = 0; d <= MAX_READ_DELAY; d++) begin : g_delay
+      a_read1_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+        issue && delay1_hot[d] && read_hit1[j][d] |-> read_slot_q[j][READ_OFFSET + d]);
+      a_read2_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+        issue && delay2_hot[d] && read_hit2[j][d] |-> read_slot_q[j][READ_OFFSET + d]);
+      a_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+        issue && max_hot[d] && write_hit[j][d]
+        |-> write_slot_q[j][write_late ? WRITE_OFFSET_SHUFFLE + d : WRITE_OFFSET_ALU + d]);
     end
+
+    a_two_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+      issue && reads2 && !same_source |-> !(|(delay1_hot & read_hit1[j]) && |(delay2_hot & read_hit2[j])));
   end
+
+  a_one_choice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    issue |-> max_hot != 4'd0 && (max_hot & (max_hot - 4'd1)) == 4'd0);
 
 endmodule

@@ -132,11 +132,9 @@ module op_queue (
   assign follow_insn = follow_insn_next;
 
   // The host port never offers more than the queue holds.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(ring_push && ring_count_q == 3'(RING_DEPTH) && !take_ring));
-      assert (ring_empty || front_insn_q == ring_insn[read_pointer_q]);
-    end
-  end
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(ring_push && ring_count_q == 3'(RING_DEPTH) && !take_ring));
+  a_front_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    ring_empty || front_insn_q == ring_insn[read_pointer_q]);
 
 endmodule

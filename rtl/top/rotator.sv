@@ -79,10 +79,13 @@ module rotator (
 
   // The issue logic never grants an AXI load chunk into a cycle in which a
   // window row reaches stage 2.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pair_valid && axi_load_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    !(pair_valid && axi_load_valid));
 
   // rows reach the lane pins two cycles after the read data register
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(row_valid, 2) |-> load_data == 1024'($past(row_data, 2) >> (8 * $past(row_offset, 2))));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(axi_load_valid) |-> load_data == $past(axi_load_data));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    $past(row_valid, 2) |-> load_data == 1024'($past(row_data, 2) >> (8 * $past(row_offset, 2))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    $past(axi_load_valid) |-> load_data == $past(axi_load_data));
 
 endmodule

@@ -171,9 +171,9 @@ module sad_reduce
   assign sad_busy = sad_busy_q;
 
   // checks
-  tag_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(sad_start && !result_write && tag_count_q == 2'(TAGS)));
-  fence_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fence_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(fence_start && (host_valid_q || res_valid_q)));
 
 endmodule

@@ -590,11 +590,8 @@ module vdsp_top (
   // An instruction accepted into an empty queue at edge A is at the head in
   // cycle A+2. There the issue logic's own check makes it issue at once in
   // an idle machine, so it issues at the end of cycle A+2.
-  always_ff @(posedge clk) begin
-    if (core_rst_n && $past(core_rst_n, 2)
-        && $past(host_op_valid && host_op_ready && queue_count == 4'd0 && !capture_valid, 2)) begin
-      assert (head_valid && head_insn == $past(host_op_insn, 2));
-    end
-  end
+  a_head_at_a2: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    $past(core_rst_n, 2) && $past(host_op_valid && host_op_ready && queue_count == 4'd0 && !capture_valid, 2)
+    |-> head_valid && head_insn == $past(host_op_insn, 2));
 
 endmodule
