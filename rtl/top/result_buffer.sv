@@ -38,6 +38,10 @@ module result_buffer #(
   logic                    bypass;
   logic                    move;
   logic                    out_load;
+  logic                    load_possible;
+  logic                    load_unless_ready;
+  logic [WIDTH-1:0]        next_data;
+  logic [WIDTH-1:0]        data_unless_ready;
   logic                    push;
   logic                    out_clk;
 
@@ -88,16 +92,26 @@ module result_buffer #(
     end
   end
 
+  // The gate opens whenever a result could load, and the port's ready picks
+  // between the new result and the held one. A clock gate's enable is due
+  // well before the registers' clock edge, which the ready, arriving late from
+  // the port, would miss. With the gate open, a ready output register always
+  // loads, so the ready drives the last mux alone.
+  assign load_possible = waiting | bypass;
+  assign next_data = waiting ? slot_q[head_pointer] : write_data;
+  assign load_unless_ready = (waiting & ~out_valid_q) | bypass;
+  assign data_unless_ready = load_unless_ready ? next_data : out_data_q;
+
   clock_gate u_output_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(load_possible),
     .scan_en(scan_en),
     .rst_n(rst_n),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= waiting ? slot_q[head_pointer] : write_data;
+    out_data_q <= out_ready ? next_data : data_unless_ready;
   end
 
   assign out_valid = out_valid_q;
@@ -105,9 +119,9 @@ module result_buffer #(
   assign credit_return = credit_q;
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(push && !moved_q && count_q == COUNT_BITS'(SLOTS)));
-  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(out_load && out_valid_q && !out_ready));
 
 endmodule

@@ -70,19 +70,24 @@ module window (
     end
   end
 
+  // The gates open on fill_ready alone, and fill_valid picks between new and
+  // held data. A clock gate's enable is due well before the registers' clock
+  // edge, which fill_valid, arriving late from the pin, would miss.
   for (genvar column = 0; column < 4; column++) begin : g_capture
     logic capture_clk;
 
     clock_gate u_capture_gate (
       .clk(clk),
-      .enable(fill_accept),
+      .enable(fill_ready),
       .scan_en(scan_en),
       .rst_n(rst_n),
       .gated_clk(capture_clk)
     );
 
     always_ff @(posedge capture_clk) begin
-      capture_data[256*column +: 256] <= fill_data[256*column +: 256];
+      if (fill_valid) begin
+        capture_data[256*column +: 256] <= fill_data[256*column +: 256];
+      end
     end
   end
 
@@ -161,9 +166,13 @@ module window (
   end
 
   // sequencing checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) window_load_block |=> !window_load_start);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) window_load_start |-> !address_valid || address_count == 3'd7);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_valid == $past(address_valid, 2));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_valid |-> row_offset == $past(address_offset, 2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    window_load_block |=> !window_load_start);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    window_load_start |-> !address_valid || address_count == 3'd7);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    row_valid == $past(address_valid, 2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
+    row_valid |-> row_offset == $past(address_offset, 2));
 
 endmodule
