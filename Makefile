@@ -98,13 +98,17 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 # last netlist against the RTL. A miss fails unless signoff/pending lists it.
 LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
 LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing,slack,electrical,clocks
+# The lane's checks run while the top is laid out.
 ci-layout:
 	$(MAKE) lane-final
 	$(MAKE) lane-views lane-gds
-	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-congestion
-	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) check-floorplan check-netlists
-	$(SIGNOFF) run signoff/vdsp_lane.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-lane-layout
-	$(SIGNOFF) run signoff/vdsp_top.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-top-layout
+	$(SIGNOFF) run signoff/vdsp_lane.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-lane-layout \
+	    > build/signoff-ci-lane-layout.log 2>&1 & lane=$$!; \
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-congestion && \
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) check-floorplan check-netlists && \
+	$(SIGNOFF) run signoff/vdsp_top.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-top-layout; \
+	top=$$?; wait $$lane; lane=$$?; cat build/signoff-ci-lane-layout.log; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ]
 	$(MAKE) equiv-lane equiv-top
 
 signoff-lane:

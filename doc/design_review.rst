@@ -1,10 +1,9 @@
 Cluny-VDSP plan review
 ======================
 
-The plan was read against the requirements by readers who had no part in
-it, and each finding below comes with a failing case worked through the
-plan. The first ten came before design work. The second group (S1 to S5)
-came from a later reading of the plan, before any of it was run. Every
+Each finding of the plan review below comes with a failing case worked
+through the plan. The first ten came before design work. The second group
+(S1 to S5) came from a later reading of the plan, before any of it was run. Every
 finding has a fix in the specification and a test or run that shows it. The
 result column gives the last run of that test, and "open" where the test or
 run has not been made yet.
@@ -24,10 +23,12 @@ run has not been made yet.
        512 AXI wires against about 1,760 tracks in a 62 um band.
      - high
      - Pair k of the window holds column k of both words, so fill bits stay
-       under their pair. The band is 90 um and the tracks are budgeted.
-     - global route of the placed top, track budget in the floorplan
-       section of the specification
-     - pass: 0 edges of overflow, record 2026-12-23_top_timing
+       under their pair. The band is 110 um and the tracks are budgeted.
+     - global route after the clock tree and detailed route of the top,
+       track budget in the floorplan section of the specification
+     - pass: no overflow and no router violation, record
+       2026-12-23_first_pass (at 90 um the global route after the clock
+       tree failed)
    * - R2
      - Swapping the small XOR, XNOR and majority cells at the ECO alone
        exceeds the cap of 5% of instances.
@@ -42,8 +43,11 @@ run has not been made yet.
      - high
      - The ``clock_gate`` wrapper opens while its domain's reset is
        asserted, and the minimum reset covers two gated edges.
-     - four-state reset simulation, bench run ``test=reset``
-     - bench passes; the four-state reset simulation is not built yet
+     - four-state reset simulation (``make reset-xcheck``), bench run
+       ``test=reset``
+     - pass: no control output unknown after both resets at their minimum
+       length from an all-X start, on the RTL, the synthesized top and both
+       final layout netlists
    * - R4
      - With the result ports held off for 40 cycles, the sixth SAD result
        has no place and is dropped.
@@ -122,7 +126,7 @@ run has not been made yet.
        so every synchronous reset changes only at a clock edge.
      - bench run ``test=reset`` (no port offers a record that the model
        does not expect), and timing of the reset paths
-     - pass from the default start; the random-start variant fails on RTL assertions (listed)
+     - pass, also from a random start state (the twelfth bench run)
    * - S3
      - A fill accepted just as a window load starts waits behind two
        loads, and a later load of the same row reads the old pixels.

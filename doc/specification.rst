@@ -512,14 +512,17 @@ The top is built around four lanes of 128.5 x 229.5 um in a row.
      - 44.0
      - result stream
    * - band along the south
-     - 90.1
+     - 110.0
      - window macros, rotator, load multiplexers, SAD reduction, broadcast
    * - north strip
      - 10.0
      - AXI register slices
 
-The core is 653.9 x 329.7 um and the die 656.1 x 331.8 um, 1.98 times as
-wide as tall. The lanes' corners sit on a grid of 0.432 um across and
+The core is 653.9 x 349.7 um and the die 656.1 x 351.8 um, 1.87 times as
+wide as tall. The band was 90 um at first, which gave the boundary between
+lanes 1 and 2 about 3,800 horizontal tracks for some 3,300 nets, and the
+global route after the clock tree could not close there. At 110 um the
+boundaries have about 4,300 tracks. The lanes' corners sit on a grid of 0.432 um across and
 0.192 um up, which keeps the lanes' pins on the top's tracks, so each
 channel is 11.9 um rather than 12. The channels hold no rows, since a row
 piece under 14 um would get no tap, and carry wires only.
@@ -530,6 +533,12 @@ face east, and macro 2k+1 faces west, which leaves a 62 um channel between
 them for the fill capture registers. The fill bits 256k to 256k+255 enter on
 the south edge within that channel, and ``clk`` and the fill controls enter
 in the middle of the south edge, between the pairs under lanes 1 and 2.
+
+The row registers of each window macro take its read data, which leaves the
+macro late, so each macro's 256 row registers are held in a region 16 um
+wide beside its pins, in the channel between the two macros of its pair.
+Left to the placer, they stood up to 320 um from their macros, and those
+paths missed by 158 ps on the global routes.
 
 Both result buffers are fed from the SAD reduction in the band and leave on
 a side edge. Each is held in a 24 um wide region at the south end of its
@@ -613,17 +622,22 @@ Power grid
      - 1.6 um every 25 um, the M9 straps being the top's supply pins
 
 The macros' supply pins run across them on M4 and are joined by the M5
-straps above them. The vias between M6 and M7 are spaced 0.078 um and
+straps above them. The top's M5 and M6 straps stop 3 um short of each
+lane's sides, since the lanes' exchange pins on M4 and M6 face each other
+across the channels, and straps that reached the lane's edge shorted to
+them in the first detailed route. The vias between M6 and M7 are spaced 0.078 um and
 those between M8 and M9 0.114 um, as the kit's via spacing rules need.
 
 Tracks across the lane boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the lanes only M7 is free for signals, so every wire from one lane's
-column to another's runs in the band. Above the window macros (43.3 um) the
+column to another's runs in the band. Above the window macros (63.2 um) the
 band offers about 22 tracks per um on M2, 21 on M4 and 14.5 on M6 once the
 rails and straps are taken off. Over the macros (46.8 um) only M6 runs
-across. That gives about 3,170 horizontal tracks at each lane boundary.
+across. That gives about 4,320 horizontal tracks at each lane boundary.
+The counts below are those of the 90 um band, whose 3,170 tracks were too
+few once the clock tree was in.
 
 .. list-table::
    :header-rows: 1
@@ -648,68 +662,132 @@ M7. Its tightest spot, over the east window macro under lane 1 where the
 nets between lanes 1 and 2 cross, asks for 135% of what detailed routing
 can fill, and 6.1% of the die is above 100%.
 
-Placement results
-~~~~~~~~~~~~~~~~~
+Layout results
+~~~~~~~~~~~~~~
 
-These figures are at the slow corner with ideal clocks, the scan flip-flops
-and clock gates in place, 5% derates and 25 ps of setup uncertainty, on
-wires estimated from the placement. The macros of both levels have a
-typical view only, and the top reads the lane as a timing model of its
-placed layout, so these figures are estimates.
+Both levels run through placement, clock tree, global and detailed
+routing, a timing repair on the routed design, fill and the GDS merge. The
+figures below are the flow's own, from the run recorded as
+``2026-12-23_first_pass`` in ``runs/``: setup at the slow corner and hold
+at the worse of the slow and fast corners, with 5% derates, 25 ps of setup
+and 8 ps of hold uncertainty, on wires estimated from the placement, on
+the global routes, and on parasitics extracted from the routed layout. The
+macros of both levels have a typical view only, and the top reads the lane
+as its timing views, so paths inside a lane are not in the top's figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - utilization
-     - worst setup slack
-     - total negative slack
-     - worst hold slack
-     - SLVT share
-   * - lane
-     - 62.8% of the core
-     - +32.8 ps
-     - 0
-     - +18.4 ps
-     - 15.6%
-   * - top
-     - 66% of the core, lanes included
-     - +52.2 ps
-     - 0
-     - +19.6 ps
-     - 3.1%
+   * - stage
+     - lane setup
+     - lane hold
+     - top setup
+     - top hold
+   * - placement, ideal clocks
+     - +37.8 ps
+     - +17.9 ps
+     - +30.3 ps
+     - +18.3 ps
+   * - clock tree
+     - +30.5 ps
+     - +9.8 ps
+     - -3.8 ps
+     - -51.2 ps
+   * - global routes, after repair
+     - +22.7 ps
+     - +10.0 ps
+     - -56.2 ps
+     - +10.0 ps
+   * - routed and extracted, after repair
+     - +30.5 ps
+     - +6.0 ps
+     - -13.0 ps
+     - +0.9 ps
 
-The top is synthesized and placed against the lane's slow view, so its
-figures include the paths into and out of the lanes. The worst of these
-has 175 ps to spare, from the rotator's load registers into lane 0, and the
-worst path out of a lane, from its partial sums to the SAD reduction, has
-222 ps. At the ports, the write data has 208 ps to spare, the path from
-``axi_wready`` 293 ps and ``host_op_ready`` 92 ps. ``scan_in`` and
-``scan_out`` carry only the scan chains and are timed in shift mode alone.
+Both detailed routes end with no violation of the router's rules. The lane
+holds 97,528 cells at the end (8.3% SLVT) in 66% of its core, the top
+118,284 cells (8.1% SLVT) in 64% of its core with the lanes and macros
+counted. Of the top's cells, some 46,000 came in with the clock tree and the
+repairs after it, most of them hold buffers at the fast corner.
 
-Timed on the parasitics of its global routes, the top misses by 158 ps,
-with a total negative slack of 6.94 ns and a worst hold slack of +19.3 ps.
-The failing paths all lie in the crowded band, from the window macros to
-the window's row registers and through the rotator, where the wires are
-slow. The port paths pass there as well.
+The top's remaining misses are the port paths of the host interface
+(``host_op_scalar`` and ``host_op_insn`` into ``u_host_if``) and of its
+result buffer (``host_res_ready`` into the output register), by up to
+13 ps. Their registers see the clock at the mean arrival, but the tree is
+629 ps deep at the slow corner, and the 5% derates on the launching and the
+capturing clock paths cost these paths 60 to 90 ps that no other path pays.
+The tree builder balances every register against the farthest ones, in the
+north strip, which the clock reaches only around the lanes. A shorter top
+tree is the remedy, and is not done yet.
 
-.. figure:: images/vdsp_lane_placed.png
+Clock trees
+~~~~~~~~~~~
 
-   The placed lane, with the vector file in the north and the datapath
-   below it.
+The lane's tree drives 17,848 registers and the 16 vector file macros from
+its ``clk`` pin on the south edge. The top's tree drives its own registers,
+the window macros and the lanes' clock pins, and balances the lanes'
+registers, behind each lane's own tree as its timing view gives it, against
+the top's registers. ``ring_clk`` has a small tree of its own. Latencies
+are the mean arrival at the registers, midway between early and late, with
+the least and the most, on the extracted parasitics of the final stage.
 
-.. figure:: images/vdsp_top_placed.png
+.. list-table::
+   :header-rows: 1
 
-   The placed top, with the four lanes as blocks, the window macros and
-   the datapath of the band along the south edge.
+   * - clock
+     - corner
+     - registers
+     - mean latency
+     - range
+   * - lane ``clk``
+     - slow
+     - 17,848
+     - 282.1 ps
+     - 268.5 to 298.4 ps
+   * - lane ``clk``
+     - fast
+     - 17,848
+     - 174.7 ps
+     - 162.6 to 188.4 ps
+   * - top ``clk``
+     - slow
+     - 17,646
+     - 628.7 ps
+     - 592.0 to 658.7 ps
+   * - top ``clk``
+     - fast
+     - 17,646
+     - 383.2 ps
+     - 368.4 to 416.0 ps
+   * - top ``ring_clk``
+     - slow
+     - 60
+     - 168.1 ps
+     - 165.9 to 172.8 ps
+
+The clock nets are estimated on M5 and routed on M4 to M6 in the lane and
+M4 to M7 at the top. A clock gate whose enable came straight from a port
+(the fill capture and the result buffers' output registers) missed its
+enable's setup, since the gate stands near the root of its subtree, some
+200 ps before its registers see the clock. Those gates now open on a
+registered condition, and the port's signal selects between new and held
+data in front of the registers.
+
+.. figure:: images/vdsp_lane_routed.png
+
+   The routed lane.
+
+.. figure:: images/vdsp_top_routed.png
+
+   The routed top, with the lanes' own layouts in place.
 
 Lane views
 ~~~~~~~~~~
 
 The lane is handed to the top as an abstract LEF, which closes every layer
-up to M6 over its outline, and as a Liberty model of its placed layout for
-each corner (``vdsp_lane_slow``, ``vdsp_lane_typical`` and
-``vdsp_lane_fast``). Each model is written in a session that loads only its
+up to M6 over its outline, and as a Liberty model of its routed layout, on
+the extracted parasitics of its final stage, for each corner
+(``vdsp_lane_slow``, ``vdsp_lane_typical`` and ``vdsp_lane_fast``). Each model is written in a session that loads only its
 corner's cell libraries, from the functional constraints without a driving
 cell on the clock port. A driver there would be counted into every arc of
 the model, and a session with several corners would give every model the
@@ -722,3 +800,46 @@ Every flip-flop but the synchronizer stages is replaced by its scan twin
 after the floorplan. The stages of ``reset_sync`` and ``sync_bit`` are
 found by their instance names and stay plain flip-flops, and the floorplan
 check fails if any of them is a scan flip-flop.
+
+The chains are stitched by location after the first global placement. The
+flip-flops of each clock are ordered in a serpentine over horizontal strips
+(5.4 um in the lane, 10.8 um at the top) and cut into equal pieces, one for
+each chain of that clock, so each chain keeps to one part of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flip-flops a chain
+     - from and to
+   * - lane
+     - 4
+     - ``clk``
+     - 4,458, the last one the register that drives ``scan_out``
+     - ``scan_in[n]`` to ``scan_out[n]``
+   * - top
+     - 3
+     - ``clk``
+     - 5,878
+     - ``scan_in[16]`` to ``[18]``, ``scan_out[16]`` to ``[18]``
+   * - top
+     - 1
+     - ``ring_clk``
+     - 54
+     - ``scan_in[19]`` to ``scan_out[19]``
+   * - top
+     - 16, through the lanes
+     - ``clk``
+     - 4,458
+     - ``scan_in[4k+n]`` to ``scan_out[4k+n]`` for lane k
+
+The scan flip-flops have an inverting output only, so the data inverts at
+every stage and each chain's parity follows its length. No chain ends on a
+synchronizer stage, since those stay plain flip-flops and are on no chain.
+``scan_en`` reaches the scan flip-flops through a buffer tree that repair
+builds (in the lane, ten levels with at most 44 loads a buffer). The layout
+leaves ``scan_en`` free while it times and repairs, so the shift paths from
+each flip-flop to the next get their hold repair, and the sign-off modes
+hold it by case analysis.

@@ -124,8 +124,21 @@ reason = "every burst is 16 beats of 64 bytes, incrementing, with all byte lanes
 
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "the top's chains are stitched in the layout, which drives scan_out[19:16] from their last flip-flops"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]"]
+reason = "a vector load or store moves one 1,024-byte block, so the low ten address bits of every burst are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read burst is 16 beats, which the master counts itself"
+
+[[allow]]
+what = "unread_input"
+names = ["host_op_insn[7]", "host_op_insn[8]", "host_op_insn[9]", "host_op_insn[10]", "host_op_insn[11]"]
+reason = "no operation reads func[11:7]; the field keeps its width for later functions"
 
 # resets
 [[crossing]]
