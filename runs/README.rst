@@ -61,3 +61,7 @@ Records
      - the AXI pin registers held under their pins, buffers at the foot of
        each lane crossing, the top's wire estimate, and the band's overflow
        cleared at the window macros' pin sides
+   * - ``2026-12-23_first_pass.rst``
+     - both levels to GDS: the taller band, the straps kept off the lanes,
+       clock gates off the ports, repair at the fast corner, the clock
+       trees, and the first sign-off runs (verdicts in ``signoff/``)

@@ -16,3 +16,13 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-23_top_timing,vdsp_top,synthesis,47245,2.3,,,,,7986.0,2026-12-23_top_timing.rst
 2026-12-23_top_timing,vdsp_top,placement,71172,52.2,0.0,19.6,,,11907.2,2026-12-23_top_timing.rst
 2026-12-23_top_timing,vdsp_top,global route,71172,-158.1,-6938.3,19.3,0,,11907.2,2026-12-23_top_timing.rst
+2026-12-23_first_pass,vdsp_lane,synthesis,77051,,,,,,15659.1,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_lane,placement,86723,37.8,0.0,17.9,,,14210.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_lane,clock tree,95490,30.5,0.0,9.8,,,15083.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_lane,global route,97528,22.7,0.0,10.0,0,,15243.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_lane,routed ECO,97528,30.5,0.0,6.0,0,0,15243.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_top,synthesis,49307,,,,,,,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_top,placement,71573,30.3,0.0,18.3,,,12089.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_top,clock tree,84430,-3.8,-47.7,-51.2,,,13092.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_top,global route,118061,-56.2,-10838.3,10.0,0,,15890.0,2026-12-23_first_pass.rst
+2026-12-23_first_pass,vdsp_top,routed ECO,118284,-13.0,-216.5,0.9,0,0,15900.0,2026-12-23_first_pass.rst
