@@ -1,7 +1,9 @@
 # Global route, and repair on the global routes' parasitics
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_cts
+# The top mends the shift mode's hold after its clock tree. The lane's shift
+# mode has no hold check that the functional one leaves out.
+load_stage [expr {$level eq "top" ? "5_shift" : "5_cts"}]
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

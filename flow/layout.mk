@@ -10,6 +10,7 @@ LANE_NETLIST ?= $(SYNTH_DIR)/vdsp_lane/vdsp_lane.v
 TOP_NETLIST ?= $(SYNTH_DIR)/vdsp_top/vdsp_top.v
 LANE_SDC ?= flow/sdc/vdsp_lane_func.sdc
 TOP_SDC ?= flow/sdc/vdsp_top_func.sdc
+TOP_SHIFT_SDC ?= flow/sdc/vdsp_top_shift.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
 IMAGE_DIR ?= doc/images
@@ -32,7 +33,7 @@ define run_stage
 	$(1) $(PNR) -exit $(3) > $(2)/logs/$(4).log 2>&1 || (tail -40 $(2)/logs/$(4).log; false)
 endef
 
-.PHONY: lane-place lane-cts lane-groute lane-route lane-final lane-views top-place top-congestion \
+.PHONY: lane-place lane-cts top-shift-hold lane-groute lane-route lane-final lane-views top-place top-congestion \
   top-cts top-groute top-route top-final layout-images check-floorplan
 
 lane-place: $(LANE_DIR)/4_place.odb
@@ -43,6 +44,7 @@ lane-final: $(LANE_DIR)/8_final.odb
 lane-views: $(LANE_VIEWS)
 top-place: $(TOP_DIR)/4_place.odb
 top-cts: $(TOP_DIR)/5_cts.odb
+top-shift-hold: $(TOP_DIR)/5_shift.odb
 top-groute: $(TOP_DIR)/6_groute.odb
 top-route: $(TOP_DIR)/7_route.odb
 top-final: $(TOP_DIR)/8_final.odb
@@ -121,7 +123,10 @@ $(TOP_DIR)/4_congestion.odb: $(TOP_DIR)/4_place.odb flow/top_congestion.tcl
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/cts.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/cts.tcl,5_cts)
 
-$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_cts.odb flow/groute.tcl
+$(TOP_DIR)/5_shift.odb: $(TOP_DIR)/5_cts.odb flow/shift_hold.tcl $(TOP_SHIFT_SDC)
+	$(call run_stage,$(TOP_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC),$(TOP_DIR),flow/shift_hold.tcl,5_shift)
+
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_shift.odb flow/groute.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/groute.tcl,6_groute)
 
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb flow/route.tcl

@@ -79,6 +79,13 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n scan_in[19]}]
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
+# The ring node keeps a two-flop copy of the core reset on ring_clk. In shift,
+# test_mode passes rst_n straight to that copy's first stage, a crossing from
+# the tester's clk channel, which holds each value for a whole shift cycle. We
+# bound that path by one shift cycle, counted from the tester's clk edge, in
+# place of the bound of one core cycle between the clocks below.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+
 # The two clocks come from separate tester channels and are not aligned. Paths between
 # them are the ring node's handshake, whose synchronizers are not scanned, so we keep
 # the functional mode's bound of one core cycle and drop hold on them.
