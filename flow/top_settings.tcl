@@ -147,6 +147,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10.0
 set route_setup_margin 10.0
+set port_hold_inputs {host_*}
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # gaps take plain fillers only, of each threshold voltage so that the implant
