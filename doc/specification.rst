@@ -667,13 +667,18 @@ Layout results
 
 Both levels run through placement, clock tree, global and detailed
 routing, a timing repair on the routed design, fill and the GDS merge. The
-figures below are the flow's own, from the run recorded as
-``2026-12-23_first_pass`` in ``runs/``: setup at the slow corner and hold
-at the worse of the slow and fast corners, with 5% derates, 25 ps of setup
-and 8 ps of hold uncertainty, on wires estimated from the placement, on
-the global routes, and on parasitics extracted from the routed layout. The
-macros of both levels have a typical view only, and the top reads the lane
-as its timing views, so paths inside a lane are not in the top's figures.
+top also repairs hold in the shift mode after its clock tree, since that
+mode times hold from ``rst_n`` into the first stage of the core reset
+synchronizer, which the functional mode leaves out. That repair meets it,
+but the functional repairs after it rebuffer the ``rst_n`` net, and at
+sign-off the path misses hold by 26.5 ps again. The figures below are
+the flow's own, from the run recorded as ``2026-12-24_top_signoff`` in
+``runs/``: setup at the slow corner and hold at the worse of the slow and
+fast corners, with 5% derates, 25 ps of setup and 8 ps of hold
+uncertainty, on wires estimated from the placement, on the global routes,
+and on parasitics extracted from the routed layout. The macros of both
+levels have a typical view only, and the top reads the lane as its timing
+views, so paths inside a lane are not in the top's figures.
 
 .. list-table::
    :header-rows: 1
@@ -696,29 +701,35 @@ as its timing views, so paths inside a lane are not in the top's figures.
    * - global routes, after repair
      - +22.7 ps
      - +10.0 ps
-     - -56.2 ps
-     - +10.0 ps
+     - -63.9 ps
+     - +10.3 ps
    * - routed and extracted, after repair
      - +30.5 ps
      - +6.0 ps
-     - -13.0 ps
+     - -8.5 ps
      - +0.9 ps
 
 Both detailed routes end with no violation of the router's rules. The lane
 holds 97,528 cells at the end (8.3% SLVT) in 66% of its core, the top
-118,284 cells (8.1% SLVT) in 64% of its core with the lanes and macros
-counted. Of the top's cells, some 46,000 came in with the clock tree and the
+122,144 cells (7.9% SLVT) in 64% of its core with the lanes and macros
+counted. Of the top's cells, some 50,000 came in with the clock tree and the
 repairs after it, most of them hold buffers at the fast corner.
 
 The top's remaining misses are the port paths of the host interface
-(``host_op_scalar`` and ``host_op_insn`` into ``u_host_if``) and of its
-result buffer (``host_res_ready`` into the output register), by up to
-13 ps. Their registers see the clock at the mean arrival, but the tree is
-629 ps deep at the slow corner, and the 5% derates on the launching and the
-capturing clock paths cost these paths 60 to 90 ps that no other path pays.
-The tree builder balances every register against the farthest ones, in the
-north strip, which the clock reaches only around the lanes. A shorter top
-tree is the remedy, and is not done yet.
+(``host_op_insn`` and ``host_op_scalar`` into ``u_host_if``, and
+``host_res_ready`` into the result buffer's output register), by up to
+8.5 ps. The tree is 629 ps deep at the slow corner, and the 5% derates on
+the launching and the capturing clock paths cost these paths 60 to 90 ps
+that no other path pays, while they need six to eight hold buffers at the
+fast corner. After the tree's repair the flow mends hold on the host inputs
+again with SLVT buffers, whose delay at SS is a smaller multiple of that at
+FF; that moved the worst end but did not close them. A shorter top tree is
+the remedy, and is not done yet.
+
+Timed flat, with each lane copy's netlist and parasitics in the top's, the
+design misses setup by 1.8 ps at SS over five host port paths and meets hold with 1.6 ps
+at FF (``make flat-timing`` on the final netlists and the flow's extracted
+parasitics).
 
 Clock trees
 ~~~~~~~~~~~
@@ -752,18 +763,18 @@ the least and the most, on the extracted parasitics of the final stage.
    * - top ``clk``
      - slow
      - 17,646
-     - 628.7 ps
-     - 592.0 to 658.7 ps
+     - 628.8 ps
+     - 595.8 to 650.2 ps
    * - top ``clk``
      - fast
      - 17,646
-     - 383.2 ps
-     - 368.4 to 416.0 ps
+     - 383.3 ps
+     - 371.4 to 407.2 ps
    * - top ``ring_clk``
      - slow
      - 60
-     - 168.1 ps
-     - 165.9 to 172.8 ps
+     - 167.8 ps
+     - 166.6 to 173.1 ps
 
 The clock nets are estimated on M5 and routed on M4 to M6 in the lane and
 M4 to M7 at the top. A clock gate whose enable came straight from a port

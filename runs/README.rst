@@ -37,7 +37,8 @@ slack of its own layout estimate (ideal clock, wires by placement estimate)
 and no total or hold figure, so its rows carry the worst slack alone. From
 ``2026-12-23_top_timing`` on, a global route row gives the slack on the
 parasitics of the global routes, where earlier ones repeat the placement
-figures.
+figures. A ``shift hold`` row gives the worst hold of the shift mode, after
+the top's repair in that mode.
 
 Records
 -------
@@ -65,3 +66,7 @@ Records
      - both levels to GDS: the taller band, the straps kept off the lanes,
        clock gates off the ports, repair at the fast corner, the clock
        trees, and the first sign-off runs (verdicts in ``signoff/``)
+   * - ``2026-12-24_top_signoff.rst``
+     - the top's first whole sign-off run, hold repair in the shift mode,
+       SLVT hold buffers on the host inputs, trials of the top's clock tree
+       and of the lane's grid (the drop excerpts in ``signoff/``)

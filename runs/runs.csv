@@ -26,3 +26,8 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-23_first_pass,vdsp_top,clock tree,84430,-3.8,-47.7,-51.2,,,13092.0,2026-12-23_first_pass.rst
 2026-12-23_first_pass,vdsp_top,global route,118061,-56.2,-10838.3,10.0,0,,15890.0,2026-12-23_first_pass.rst
 2026-12-23_first_pass,vdsp_top,routed ECO,118284,-13.0,-216.5,0.9,0,0,15900.0,2026-12-23_first_pass.rst
+2026-12-24_top_signoff,vdsp_top,placement,71573,30.3,0.0,18.3,,,,2026-12-24_top_signoff.rst
+2026-12-24_top_signoff,vdsp_top,clock tree,84654,-3.8,-47.7,-51.2,,,,2026-12-24_top_signoff.rst
+2026-12-24_top_signoff,vdsp_top,shift hold,90280,,,10.0,,,,2026-12-24_top_signoff.rst
+2026-12-24_top_signoff,vdsp_top,global route,119451,-63.9,-7993.8,10.3,0,,,2026-12-24_top_signoff.rst
+2026-12-24_top_signoff,vdsp_top,routed ECO,122144,-8.5,-90.8,0.9,0,0,15831.0,2026-12-24_top_signoff.rst

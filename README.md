@@ -16,49 +16,59 @@ copies of the hardened lane `vdsp_lane`.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS, with the
-lane's GDS merged into the top's. `signoff run` ran whole on the lane, in
-both modes: SIGNOFF FAIL on the static drop (2.34% against its 1% share)
-and on the missing record of its figures, with everything else passing
-(excerpt in `runs/signoff/vdsp_lane_first_pass.txt`). On the top, the
-checks of placement, macros, supplies, slack and electrical limits ran in
-both modes, on a layout built from a clean checkout as CI builds it; the
-top's whole run, with its power, drop, DRC, LVS, audit of constraints and
-the tests on its netlist, was started but did not finish, and is still to
-be done. Every miss seen is listed in `signoff/pending`.
+lane's GDS merged into the top's. `signoff run` ran whole on the lane in the
+first pass: SIGNOFF FAIL on the static drop (2.34% against its 1% share) and
+on the missing record of its figures, with everything else passing (excerpt
+in `runs/signoff/vdsp_lane_first_pass.txt`). The lane's layout has not
+changed since. A trial grid with closer straps brought the lane's drop to
+0.61% in a partial sign-off run, but the top built on that lane came out
+at -51.6 ps of setup in the flow against -8.5 ps, so it is not in yet (`runs/2026-12-24_top_signoff.rst`).
+The top's whole run was started on this layout but had not ended after
+about three hours, when this state was committed. Of its checks, lock, size,
+design, structure, equivalence, RTL, bench, coverage, placement, gate-level
+simulation and supplies pass, and crossings fail on two items (the raw
+reset reaching the clock gates through the test bypass, and the ring
+chain's scan output timed against `clk`). Its power, drop, DRC, LVS,
+routing, clocks, timing and constraint audit had not finished, so the top's
+drop is not measured yet. Run apart as CI runs them, the top's slack misses
+9.4 ps of setup at SS on the host and fill port paths and 26.5 ps of shift
+hold from `rst_n`, and one pin is over its slew limit. Every miss seen is
+listed in `signoff/pending`.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"), the last RTL change that the layout runs called
-for. What is still open, the top's port paths and the lane's static drop,
-calls for work on the clock tree and the power grid, not on the RTL. A later
+for. What is still open, the top's port paths, the lane's static drop and the
+top's crossings, calls for work on the clock tree, the power grid and the
+constraints, not on the RTL as far as it has been traced. A later
 RTL change needs a reason from a report, a review or a failing test, and
 coverage has run in CI since the freeze.
 
 Figures come from the runs recorded in `runs/`: the layout figures from
-`runs/2026-12-23_first_pass.rst` (the flow's own, at the slow corner for
-setup and the worse of slow and fast for hold), the sign-off figures from
-`signoff run` on the same layouts, and the bench figures from
-`signoff run --only bench`.
+`runs/2026-12-24_top_signoff.rst` (the flow's own, at the slow corner for
+setup and the worse of slow and fast for hold; the lane's layout is that of
+`runs/2026-12-23_first_pass.rst`), the sign-off figures from `signoff run`
+on the same layouts, and the bench figures from `signoff run --only bench`.
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +43.2 ps setup at SS (sign-off); top: -13.0 ps (flow, extracted; port paths of the host interface); sign-off, run from a clean build as in CI: -11.4 ps (26 ends, listed) |
-| hold | 8 ps uncertainty at every corner | lane: +5.1 ps at FF (sign-off); top: +0.9 ps (flow, slow and fast); sign-off as in CI: -0.8 ps at FF (6 ends, listed) |
+| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +43.2 ps setup at SS (sign-off); top: -9.4 ps at SS (sign-off, 20 ends of the host and fill ports, listed), -8.5 ps (flow); flat, both levels: -1.8 ps (five host port paths) |
+| hold | 8 ps uncertainty at every corner | lane: +5.1 ps at FF (sign-off); top: +1.6 ps at FF in the functional mode, -26.5 ps in the shift mode from `rst_n` (sign-off, listed); flat: +1.6 ps at FF |
 | MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` |
 | SAD rate | 97% of 128 a cycle | 126.65 (98.9%), bench run `test=workload` |
 | lane width | 16 to 32 bytes | 32 |
-| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top 49,307; routed: lane 98,552 placed cells (sign-off), top 118,284 |
+| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top 49,307; routed: lane 98,552 placed cells (sign-off), top 122,144 |
 | lane outline | 1:1.8 at 62% | die 128.5 x 229.5 um, core 126.3 x 227.3 um, 66.1% at the end |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.8 um (1.87:1), channels 11.93 um |
 | routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off) |
-| clock trees | built, port registers near the mean | lane 282 ps mean latency at SS, 30 ps spread, sign-off clocks pass; top 629 ps at SS (592 to 659) |
-| SLVT | at most 32% of cells | lane 8.3%, top 8.1% (routed) |
+| clock trees | built, port registers near the mean | lane 282 ps mean latency at SS, 30 ps spread, sign-off clocks pass; top 629 ps at SS (596 to 650) |
+| SLVT | at most 32% of cells | lane 8.3%, top 7.9% (routed) |
 | banned cells | none | 0 in every netlist |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 (survivors in `tb/README.rst`) |
 | coverage | 90% of lines and branches | 100% lines, 100% branches (lane sign-off run) |
 | equivalence | final netlist equal to the RTL | both levels proved (synthesized, placed and final netlists) |
-| static IR drop | 1% lane, 2% top | lane 2.34% (16.4 mV at 140.6 mW, sign-off, listed); top not measured (its whole sign-off run did not finish) |
+| static IR drop | 1% lane, 2% top | lane 2.34% (16.4 mV at 140.6 mW, sign-off, listed), 0.61% with a trial grid that is not in yet; top not measured by sign-off yet |
 | power | | lane 140.6 mW on the workload (sign-off) |
-| own checks | scan shift, reset from all-X | scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (`make scan-shift reset-xcheck` on the final netlists of this layout) |
+| own checks | scan shift, reset from all-X, flat timing, static drop | scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset, flat timing as above (`make scan-shift reset-xcheck flat-timing` on the final netlists); own drop estimate fails at both levels (lane 7.5%, top 5.8%, listed in `runs/2026-12-24_top_signoff.rst`) |
 
 ## Documents
 
