@@ -26,7 +26,8 @@ add_pdn_connect -grid lane_grid -layers {M5 M6}
 # macro and joined to the lane's M6 straps.
 define_pdn_grid -name regfile_grid -macro -cells $regfile_cell -grid_over_boundary
 add_pdn_stripe -grid regfile_grid -layer M5 -width $regfile_strap_width \
-  -pitch $regfile_strap_pitch -offset $regfile_strap_offset
+  -spacing $regfile_strap_spacing -pitch $regfile_strap_pitch \
+  -offset $regfile_strap_offset
 add_pdn_connect -grid regfile_grid -layers {M4 M5}
 add_pdn_connect -grid regfile_grid -layers {M5 M6}
 
