@@ -17,6 +17,13 @@ module reset_sync (
   end
 
   // test bypass
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // The bypass term is a kept wire of its own, so that synthesis builds it as
+  // a gate that test_mode alone closes. Merged with the synchronizer's output
+  // into one complex gate, the reset reached the logic beyond through an input
+  // that test_mode at 0 leaves open, and the sign-off crossing check found it
+  // passing the synchronizer in the functional mode.
+  (* keep *) logic bypass_rst_n;
+  assign bypass_rst_n = test_mode & rst_n_in;
+  assign rst_n_out = bypass_rst_n | (~test_mode & stage2_q);
 
 endmodule
