@@ -60,10 +60,22 @@ set_output_delay {*}$ring -max 4000 [get_ports -filter "direction == output" {ri
 set_output_delay {*}$ring -min 0 [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 
 # scan and test, west
-set_input_delay {*}$core -max 435 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 435 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The last chain holds the ring node's flip-flops alone, so its ends are
+# timed against ring_clk, as in the shift mode.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 435 [get_ports [concat {scan_en test_mode} $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat {scan_en test_mode} $core_scan_in]]
+set_output_delay {*}$core -max 435 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 435 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max 435 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
 # scan_in feeds only the chains and, through each lane, the register that drives
 # scan_out, and it is held still outside shift, so we leave its late paths to the
