@@ -106,6 +106,15 @@ foreach net $hop_nets {
 }
 puts "[llength $crossings] nets cross the lanes between the north strip and the band"
 
+# A hop runs some 230 um on M7 with no room for a repeater, so the wire's
+# resistance sets the slew at its far end: 445 ps against 320 at the worst
+# foot in sign-off, behind a BUFx12f. The hops get M7 wires of twice the
+# width, at twice the spacing.
+create_ndr -name lane_crossing_hop -width {M7 *2} -spacing {M7 *2}
+foreach net $hop_nets {
+  assign_ndr -ndr lane_crossing_hop -net [$net getName]
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
