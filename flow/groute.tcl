@@ -21,6 +21,38 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Input ports with a tight budget lose most of it to hold buffers, which cost
+# some 2.5 times at SS what they give at FF. Those at the port inputs were
+# sized on the clock tree's estimated wires, and on the global routes the
+# top's host inputs came out up to 30 ps over their hold margin at FF, and
+# 60 to 80 ps short of setup at SS. The hold buffers in each port's buffer
+# tree come out, and hold and then setup are mended again on these wires.
+if {[info exists port_hold_inputs]} {
+  set hold_buffers {}
+  foreach port [get_ports $port_hold_inputs -filter "direction == input"] {
+    set nets [list [get_nets -of_objects $port]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $load]
+        set master [get_property [get_property $inst liberty_cell] name]
+        if {[string match BUF* $master]} {
+          if {[string match hold* [get_full_name $inst]]} {
+            lappend hold_buffers [get_full_name $inst]
+          }
+          lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+      }
+    }
+  }
+  puts "port hold: [llength $hold_buffers] hold buffers in the trees of $port_hold_inputs"
+  if {[llength $hold_buffers] > 0} {
+    remove_buffers {*}$hold_buffers
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $route_setup_margin
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose

@@ -144,10 +144,19 @@ set scan_strip_height 10.8
 
 # clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The top's tree is deep (12 to 23 levels, latencies of 414 to 725 ps at SS
+# after the tree), and 5% derates on both sides of a port path cost it some
+# 0.1 of that latency in setup and, through hold buffers, about as much
+# again. Larger buffers and a clock slew limit of 55 ps in the tree's session
+# (sign-off's is 60 ps at typical; the builder aims under it) gave 377 to
+# 700 ps and a worst setup slack after the tree's repair of +1.3 ps, against
+# +0.6 ps, on the same placement.
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_slew 55.0
 set hold_margin 10.0
 set route_setup_margin 10.0
-set port_hold_inputs {host_*}
+# input ports whose hold buffers are sized again on the global routes
+set port_hold_inputs {host_* fill_*}
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # gaps take plain fillers only, of each threshold voltage so that the implant
