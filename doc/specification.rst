@@ -562,6 +562,10 @@ northern pins. The hop over the lane is kept from repair until placement
 ends, and the rest of the net lies in the band, where repair can buffer
 it. Without these buffers, repair placed its buffers over the lanes and
 the legalizer moved them aside, into detours of up to twice the distance.
+The hops, some 230 um of M7 with no room for a repeater, are routed at
+twice the width and spacing on M7: at the usual width the worst foot saw
+445 ps of slew against 320 ps at sign-off, and with the wider wire 277 ps
+in the flow's extraction.
 
 The top's signal wires are estimated on M4 and M5, which carry its long
 wires, rather than with the platform's average, which has 1.6 times M4's
@@ -606,10 +610,11 @@ Power grid
      - rails along the rows
    * - lane
      - M5
-     - 0.12 um every 10.8 um, and every 4 um over each macro
+     - 0.12 um every 2.7 um, and over each macro pairs of 0.312 um straps
+       (0.1 um apart) every 2 um, one pair astride the macro's centre
    * - lane
      - M6
-     - 0.288 um every 10.8 um, the lane's supply pins
+     - 0.288 um every 5.4 um, the lane's supply pins
    * - top
      - M5, M6
      - as in the lane, outside the lanes, and M5 every 5.4 um over each
@@ -622,7 +627,10 @@ Power grid
      - 1.6 um every 25 um, the M9 straps being the top's supply pins
 
 The macros' supply pins run across them on M4 and are joined by the M5
-straps above them. The top's M5 and M6 straps stop 3 um short of each
+straps above them. Sign-off draws each vector file macro's current at the
+macro's centre; with straps every 10.8 um and 0.12 um straps every 4 um
+over the macros the lane dropped 2.34%, and with this grid 0.61%, against
+its 1% share. The top's M5 and M6 straps stop 3 um short of each
 lane's sides, since the lanes' exchange pins on M4 and M6 face each other
 across the channels, and straps that reached the lane's edge shorted to
 them in the first detailed route. The vias between M6 and M7 are spaced 0.078 um and
@@ -669,10 +677,12 @@ Both levels run through placement, clock tree, global and detailed
 routing, a timing repair on the routed design, fill and the GDS merge. The
 top also repairs hold in the shift mode after its clock tree, since that
 mode times hold from ``rst_n`` into the first stage of the core reset
-synchronizer, which the functional mode leaves out. That repair meets it,
-but the functional repairs after it rebuffer the ``rst_n`` net, and at
-sign-off the path misses hold by 26.5 ps again. The figures below are
-the flow's own, from the run recorded as ``2026-12-24_top_signoff`` in
+synchronizer, which the functional mode leaves out; the nets and buffers of
+that repair are then kept from the functional repairs that follow. On the
+global routes the top takes the hold buffers out of the buffer trees of the
+host and fill inputs and repairs hold and setup there again, and its
+routed repair lets hold repair break setup. The figures below are the
+flow's own, from the run recorded as ``2026-12-24_lane_grid_top_tree`` in
 ``runs/``: setup at the slow corner and hold at the worse of the slow and
 fast corners, with 5% derates, 25 ps of setup and 8 ps of hold
 uncertainty, on wires estimated from the placement, on the global routes,
@@ -688,48 +698,51 @@ views, so paths inside a lane are not in the top's figures.
      - lane hold
      - top setup
      - top hold
-   * - placement, ideal clocks
-     - +37.8 ps
-     - +17.9 ps
-     - +30.3 ps
-     - +18.3 ps
+   * - placement
+     - +39.3 ps
+     - +17.8 ps
+     - +77.5 ps
+     - +13.9 ps
    * - clock tree
-     - +30.5 ps
-     - +9.8 ps
-     - -3.8 ps
-     - -51.2 ps
-   * - global routes, after repair
-     - +22.7 ps
+     - +34.0 ps
      - +10.0 ps
-     - -63.9 ps
-     - +10.3 ps
+     - +1.3 ps
+     - -35.7 ps
+   * - global routes, after repair
+     - +30.7 ps
+     - +10.0 ps
+     - -15.2 ps
+     - -38.1 ps
    * - routed and extracted, after repair
-     - +30.5 ps
-     - +6.0 ps
-     - -8.5 ps
-     - +0.9 ps
+     - +19.9 ps
+     - +5.0 ps
+     - -25.1 ps
+     - +4.9 ps
 
 Both detailed routes end with no violation of the router's rules. The lane
-holds 97,528 cells at the end (8.3% SLVT) in 66% of its core, the top
-122,144 cells (7.9% SLVT) in 64% of its core with the lanes and macros
-counted. Of the top's cells, some 50,000 came in with the clock tree and the
-repairs after it, most of them hold buffers at the fast corner.
+holds 97,740 cells at the end (14.0% SLVT) in 67% of its core, the top
+114,282 cells (9.2% SLVT) in 64% of its core with the lanes and macros
+counted.
 
-The top's remaining misses are the port paths of the host interface
-(``host_op_insn`` and ``host_op_scalar`` into ``u_host_if``, and
-``host_res_ready`` into the result buffer's output register), by up to
-8.5 ps. The tree is 629 ps deep at the slow corner, and the 5% derates on
-the launching and the capturing clock paths cost these paths 60 to 90 ps
-that no other path pays, while they need six to eight hold buffers at the
-fast corner. After the tree's repair the flow mends hold on the host inputs
-again with SLVT buffers, whose delay at SS is a smaller multiple of that at
-FF; that moved the worst end but did not close them. A shorter top tree is
-the remedy, and is not done yet.
+The top's remaining misses are the host input paths (``host_op_insn`` and
+``host_op_scalar`` into ``u_host_if``, ``host_res_ready`` into the result
+buffer's output registers). Their budget leaves less than setup at SS and
+hold at FF need together: the top's tree is 377 to 700 ps deep at SS after
+it is built, the 5% derates on the reference and the capturing clock paths
+cost these paths some 65 ps of setup, and the same derates at FF ask for
+about as much hold delay, which hold buffers give at some 2 to 2.5 times
+their FF delay at SS. The capturing registers also come out some 30 ps
+before the mean at SS and some 15 ps after it at FF, since their clock
+branches scale less between corners than the mean. A clock tree of less
+latency is the remedy, and is not done: trials with larger buffers, a slew
+aim, a skew bound and a trunk of our own to the lanes left the top's own
+tree at 600 ps or more (``runs/2026-12-24_lane_grid_top_tree.rst``).
 
-Timed flat, with each lane copy's netlist and parasitics in the top's, the
-design misses setup by 1.8 ps at SS over five host port paths and meets hold with 1.6 ps
-at FF (``make flat-timing`` on the final netlists and the flow's extracted
-parasitics).
+Timed flat, with each lane copy's netlist and the flow's extracted
+parasitics in the top's (``make flat-timing`` on the final netlists), the
+design misses setup by 42.1 ps at SS over five host input paths and meets
+hold with 5.0 ps at FF; the worst paths across a lane's boundary have
++12.6 ps (setup, out of lane 2) and +51.6 ps (hold, out of lane 2).
 
 Clock trees
 ~~~~~~~~~~~

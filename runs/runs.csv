@@ -31,3 +31,12 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-24_top_signoff,vdsp_top,shift hold,90280,,,10.0,,,,2026-12-24_top_signoff.rst
 2026-12-24_top_signoff,vdsp_top,global route,119451,-63.9,-7993.8,10.3,0,,,2026-12-24_top_signoff.rst
 2026-12-24_top_signoff,vdsp_top,routed ECO,122144,-8.5,-90.8,0.9,0,0,15831.0,2026-12-24_top_signoff.rst
+2026-12-24_lane_grid_top_tree,vdsp_lane,placement,87453,39.3,0.0,17.8,,,14234.7,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_lane,clock tree,95278,34.0,0.0,10.0,,,14985.8,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_lane,global route,97739,30.7,0.0,10.0,,,15228.8,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_lane,routed ECO,97740,19.9,0.0,5.0,,0,15228.9,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_top,placement,70594,77.5,0.0,13.9,,,11774.8,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_top,clock tree,81997,1.3,0.0,-35.7,,,12599.5,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_top,shift hold,,,,10.0,,,,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_top,global route,113396,-15.2,-627.7,-38.1,,,15322.7,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_grid_top_tree,vdsp_top,routed ECO,114282,-25.1,-405.8,4.9,,0,15387.2,2026-12-24_lane_grid_top_tree.rst

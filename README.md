@@ -16,59 +16,58 @@ copies of the hardened lane `vdsp_lane`.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS, with the
-lane's GDS merged into the top's. `signoff run` ran whole on the lane in the
-first pass: SIGNOFF FAIL on the static drop (2.34% against its 1% share) and
-on the missing record of its figures, with everything else passing (excerpt
-in `runs/signoff/vdsp_lane_first_pass.txt`). The lane's layout has not
-changed since. A trial grid with closer straps brought the lane's drop to
-0.61% in a partial sign-off run, but the top built on that lane came out
-at -51.6 ps of setup in the flow against -8.5 ps, so it is not in yet (`runs/2026-12-24_top_signoff.rst`).
-The top's whole run was started on this layout but had not ended after
-about three hours, when this state was committed. Of its checks, lock, size,
-design, structure, equivalence, RTL, bench, coverage, placement, gate-level
-simulation and supplies pass, and crossings fail on two items (the raw
-reset reaching the clock gates through the test bypass, and the ring
-chain's scan output timed against `clk`). Its power, drop, DRC, LVS,
-routing, clocks, timing and constraint audit had not finished, so the top's
-drop is not measured yet. Run apart as CI runs them, the top's slack misses
-9.4 ps of setup at SS on the host and fill port paths and 26.5 ps of shift
-hold from `rst_n`, and one pin is over its slew limit. Every miss seen is
-listed in `signoff/pending`.
+lane's GDS merged into the top's. `signoff run` ran whole on the lane at
+commit `c347fcf`, on its new power grid: **SIGNOFF PASS** (27 checks
+passed; static drop 0.61% against its 1% share; excerpt in
+`runs/signoff/vdsp_lane_2026-12-24.txt`, figures in `runs/signoff.csv`).
+The top was laid out again on that lane at commit `30b4a50`, with the
+crossing, shift-hold and slew findings of its first whole run mended and
+its clock tree and port hold repair reworked
+(`runs/2026-12-24_lane_grid_top_tree.rst`). The top's whole run at that commit was stopped after about 4 h 20 min, before its timing, electrical, power, drop, DRC, routing, clock and constraint checks had printed: lock, size, design, structure, equivalence, bench, placement, RTL, coverage, gate-level simulation, LVS, mutants, crossings, supplies and corners passed (excerpt in `runs/signoff/vdsp_top_2026-12-24b.txt`). Its timing reports show -40.6 ps of setup at SS on the host input paths and hold met at every corner, and its slew report six lane crossing feet and one buffer over 320 ps; both are listed in `signoff/pending`. The top's drop and power are not measured by sign-off yet, and it has no record in `runs/signoff.csv`.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
-their enable from a port"), the last RTL change that the layout runs called
-for. What is still open, the top's port paths, the lane's static drop and the
-top's crossings, calls for work on the clock tree, the power grid and the
-constraints, not on the RTL as far as it has been traced. A later
-RTL change needs a reason from a report, a review or a failing test, and
-coverage has run in CI since the freeze.
+their enable from a port"). A later RTL change needs a reason from a
+report, a review or a failing test, and coverage has run in CI since the
+freeze. One change has been made since, with its reason:
+
+- `d2a6301`, `reset_sync`: the test bypass term is a kept wire of its own.
+  Sign-off's crossing check: "rst_n reaches
+  u_axi_master.u_read.g_stage[0].u_stage_gate.u_icg.ENA, which is no
+  flip-flop ... and 893 more", because synthesis had merged the bypass
+  into a gate that the case analysis on test_mode does not close. The
+  function is unchanged, and the item passes.
+
+What is still open, the top's host port paths, calls for work on the
+clock tree and the hold repair, not on the RTL as far as it has been
+traced.
 
 Figures come from the runs recorded in `runs/`: the layout figures from
-`runs/2026-12-24_top_signoff.rst` (the flow's own, at the slow corner for
-setup and the worse of slow and fast for hold; the lane's layout is that of
-`runs/2026-12-23_first_pass.rst`), the sign-off figures from `signoff run`
-on the same layouts, and the bench figures from `signoff run --only bench`.
+`runs/2026-12-24_lane_grid_top_tree.rst` (the flow's own, at the slow
+corner for setup and the worse of slow and fast for hold), the sign-off
+figures from the whole `signoff run` of each level named above, and the
+bench figures from the lane's whole run. Our own checks ran on these layouts too (`make checks`, flat timing on the
+flow's netlists and parasitics).
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +43.2 ps setup at SS (sign-off); top: -9.4 ps at SS (sign-off, 20 ends of the host and fill ports, listed), -8.5 ps (flow); flat, both levels: -1.8 ps (five host port paths) |
-| hold | 8 ps uncertainty at every corner | lane: +5.1 ps at FF (sign-off); top: +1.6 ps at FF in the functional mode, -26.5 ps in the shift mode from `rst_n` (sign-off, listed); flat: +1.6 ps at FF |
+| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +29.6 ps setup at SS (sign-off); top: -40.6 ps at SS on the host input paths (sign-off timing report, listed), -25.1 ps (flow); flat, both levels: -42.1 ps |
+| hold | 8 ps uncertainty at every corner | lane: +1.8 ps at FF (sign-off); top: +8.3 ps at FF, +31.0 ps at SS (sign-off timing report); flat: +5.0 ps at FF |
 | MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` |
 | SAD rate | 97% of 128 a cycle | 126.65 (98.9%), bench run `test=workload` |
 | lane width | 16 to 32 bytes | 32 |
-| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top 49,307; routed: lane 98,552 placed cells (sign-off), top 122,144 |
-| lane outline | 1:1.8 at 62% | die 128.5 x 229.5 um, core 126.3 x 227.3 um, 66.1% at the end |
-| top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.8 um (1.87:1), channels 11.93 um |
-| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off) |
-| clock trees | built, port registers near the mean | lane 282 ps mean latency at SS, 30 ps spread, sign-off clocks pass; top 629 ps at SS (596 to 650) |
-| SLVT | at most 32% of cells | lane 8.3%, top 7.9% (routed) |
+| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top as synthesized at commit `30b4a50`; routed: lane 98,764 placed cells (sign-off), top 114,282 (flow) |
+| lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.5% at the end (sign-off) |
+| top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
+| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top: 0 router violations; the DRC deck had not reported when the run was stopped |
+| clock trees | built, port registers near the mean | lane 283 ps mean latency at SS, 40 ps skew, 35.8 ps clock slew (sign-off); top: 377 to 700 ps at SS after the tree (flow); the clocks check had not reported |
+| SLVT | at most 32% of cells | lane 14.0%, top 9.2% (routed, flow) |
 | banned cells | none | 0 in every netlist |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 (survivors in `tb/README.rst`) |
+| mutants | 85% of 30, 70% of 20 in control | lane 93.3%, 85.0% in control (sign-off); top passed (sign-off, excerpt) |
 | coverage | 90% of lines and branches | 100% lines, 100% branches (lane sign-off run) |
-| equivalence | final netlist equal to the RTL | both levels proved (synthesized, placed and final netlists) |
-| static IR drop | 1% lane, 2% top | lane 2.34% (16.4 mV at 140.6 mW, sign-off, listed), 0.61% with a trial grid that is not in yet; top not measured by sign-off yet |
-| power | | lane 140.6 mW on the workload (sign-off) |
-| own checks | scan shift, reset from all-X, flat timing, static drop | scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset, flat timing as above (`make scan-shift reset-xcheck flat-timing` on the final netlists); own drop estimate fails at both levels (lane 7.5%, top 5.8%, listed in `runs/2026-12-24_top_signoff.rst`) |
+| equivalence | final netlist equal to the RTL | lane: proved in sign-off; top: proved in sign-off |
+| static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top: not measured by sign-off yet |
+| power | | lane 141.0 mW on the workload (sign-off); top: not measured by sign-off yet |
+| own checks | scan shift, reset from all-X, flat timing, static drop | scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
 
 ## Documents
 
