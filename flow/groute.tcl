@@ -7,6 +7,29 @@ load_stage [expr {$level eq "top" ? "5_shift" : "5_cts"}]
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Lane hops: where the hops cluster over a lane, M7 fills up, and the
+# global router took 16 of them down the channel between two lanes on M5,
+# whose narrow wire gave up to 634 ps of slew at the foot in sign-off (at
+# most 320). The channels hold no cells and have room, so the hop rule takes
+# M5 at three times the width and twice the spacing. Of the trials on one
+# clock tree (run record "Lane hops on the top"), this read best in sign-off:
+# keeping the hops on M6 and M7 made them wander on M6, and M5 at four times
+# the width sent two hops down a channel on M3.
+if {$level eq "top"} {
+  set hop_rule [[ord::get_db_block] findNonDefaultRule lane_crossing_hop]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  if {$hop_rule eq "NULL"} {
+    error "lane hops: no rule lane_crossing_hop"
+  }
+  set m5_rule [$hop_rule getLayerRule $m5]
+  if {$m5_rule eq "NULL"} {
+    set m5_rule [odb::dbTechLayerRule_create $hop_rule $m5]
+  }
+  $m5_rule setWidth [expr {3 * [$m5 getWidth]}]
+  $m5_rule setSpacing [expr {2 * [$m5 getSpacing]}]
+  puts "lane hops: rule lane_crossing_hop takes M5 at [$m5_rule getWidth] nm wide, [$m5_rule getSpacing] nm apart"
+}
+
 set congestion_report $report_dir/6_groute_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report
