@@ -40,3 +40,5 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-24_lane_grid_top_tree,vdsp_top,shift hold,,,,10.0,,,,2026-12-24_lane_grid_top_tree.rst
 2026-12-24_lane_grid_top_tree,vdsp_top,global route,113396,-15.2,-627.7,-38.1,,,15322.7,2026-12-24_lane_grid_top_tree.rst
 2026-12-24_lane_grid_top_tree,vdsp_top,routed ECO,114282,-25.1,-405.8,4.9,,0,15387.2,2026-12-24_lane_grid_top_tree.rst
+2026-12-24_lane_hops,vdsp_top,global route,,3.4,0.0,-39.1,2,,,2026-12-24_lane_hops.rst
+2026-12-24_lane_hops,vdsp_top,routed ECO,111894,-21.1,-651.1,5.1,,0,,2026-12-24_lane_hops.rst
