@@ -565,7 +565,12 @@ the legalizer moved them aside, into detours of up to twice the distance.
 The hops, some 230 um of M7 with no room for a repeater, are routed at
 twice the width and spacing on M7: at the usual width the worst foot saw
 445 ps of slew against 320 ps at sign-off, and with the wider wire 277 ps
-in the flow's extraction.
+in the flow's extraction. Where the hops cluster over a lane, M7 fills up
+and the router takes some down the 12 um channels between lanes on M5,
+which hold no cells; there the least width gave up to 634 ps in sign-off.
+The hop rule therefore also takes M5 at three times its width and twice
+its spacing, set before global routing: the worst foot then read 347 ps
+in sign-off, still over the limit (run record "Lane hops on the top").
 
 The top's signal wires are estimated on M4 and M5, which carry its long
 wires, rather than with the platform's average, which has 1.6 times M4's
