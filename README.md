@@ -26,12 +26,14 @@ its clock tree and port hold repair reworked
 (`runs/2026-12-24_lane_grid_top_tree.rst`). No whole run of the top has
 ended yet: one at `30b4a50` was stopped after about 4 h 20 min, and one at
 `d46ff61` after 1 h 55 min. Between them, and with `--only` runs on the same
-layout, every check of the top has reported but the record: lock, size,
+layout, these checks of the top have reported: lock, size,
 design, structure, equivalence, bench, placement, macros, RTL, coverage,
 gate-level simulation, LVS, mutants, crossings, supplies, power, DRC (the
 deck on 476 of 2,376 windows), routing, parasitics and corners passed
 (excerpts in `runs/signoff/vdsp_top_2026-12-24b.txt` and
-`runs/signoff/vdsp_top_2026-12-24c.txt`). At commit `5dbe9c2` the lane hops
+`runs/signoff/vdsp_top_2026-12-24c.txt`). The drop, clocks, SDC,
+constraints, exceptions and levels checks of the top had not reported
+when this was written, and the top has no record in `runs/signoff.csv`. At commit `5dbe9c2` the lane hops
 take M5 at three times its width, and the top laid out so reads -27.1 ps of
 setup at SS on the host input paths and +1.3 ps of hold in sign-off, and
 seven pins over the 320 ps slew limit, worst 347 ps (634 ps before); both
