@@ -85,7 +85,8 @@ reads all seven under 320 ps. The host port paths still miss setup at SS
 
 These layouts are the flow's stages run outside make, from the committed
 settings of each trial; the kept one is what the committed flow builds.
-Its ``--only routing`` check was started on the kept layout; see below.
+On the kept layout, ``--only routing -j 4`` passed too (6 of 6 items, 2,251 s,
+wire length 1.814 m), with the wide M5 hops.
 
 Checks of the top layout of ``d46ff61``
 ---------------------------------------
