@@ -102,9 +102,16 @@ Checks of the top layout of ``d46ff61``
    * - macros (``--only macros,goals,faults -j 2``)
      - PASS, 11 of 11 items. goals: not judged in such a run (it measured
        no bench figure); faults: none listed
-   * - ir, clocks, sdc, constrained, exceptions, levels
-       (``--only`` with these, ``-j 5``)
-     - see the excerpt ``runs/signoff/vdsp_top_2026-12-24c.txt``
+   * - clocks, sdc, constrained, exceptions (``--only`` with these and
+       ir and levels, ``-j 5``)
+     - ERROR after 12,486 s: the timer's audit of the functional mode at SS
+       had not finished within its time-out of 60 minutes (patience 3).
+       Its log holds only STA-1010 warnings, "No common period was found
+       between clocks clk and ring_clk", up to the message limit; the
+       shift mode's audit at SS finished in 59 minutes. These checks have
+       not judged the top.
+   * - ir, levels (same run)
+     - had not reported when this record was written
 
 The whole run of session ``2026-12-24_lane_grid_top_tree`` printed more
 than its excerpt holds before it was stopped: power, DRC (the deck on 476 of

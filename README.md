@@ -31,9 +31,15 @@ design, structure, equivalence, bench, placement, macros, RTL, coverage,
 gate-level simulation, LVS, mutants, crossings, supplies, power, DRC (the
 deck on 476 of 2,376 windows), routing, parasitics and corners passed
 (excerpts in `runs/signoff/vdsp_top_2026-12-24b.txt` and
-`runs/signoff/vdsp_top_2026-12-24c.txt`). The drop, clocks, SDC,
-constraints, exceptions and levels checks of the top had not reported
-when this was written, and the top has no record in `runs/signoff.csv`. At commit `5dbe9c2` the lane hops
+`runs/signoff/vdsp_top_2026-12-24c.txt`). On the layout of
+`d46ff61`, the clocks, SDC, constraints and exceptions checks of the top
+ended in ERROR: their audit of the functional mode at SS had not finished
+within its time-out of 60 minutes (patience 3), and its log holds only
+STA-1010 warnings, "No common period was found between clocks clk and
+ring_clk" (the shift mode's audit finished in 59 minutes). These four
+checks have not judged the top. The drop and levels checks had not
+reported when this was written, and the top has no record in
+`runs/signoff.csv`. At commit `5dbe9c2` the lane hops
 take M5 at three times its width, and the top laid out so reads -27.1 ps of
 setup at SS on the host input paths and +1.3 ps of hold in sign-off, and
 seven pins over the 320 ps slew limit, worst 347 ps (634 ps before); both
