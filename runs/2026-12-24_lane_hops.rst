@@ -111,7 +111,12 @@ Checks of the top layout of ``d46ff61``
        shift mode's audit at SS finished in 59 minutes. These checks have
        not judged the top.
    * - ir, levels (same run)
-     - had not reported when this record was written
+     - had not printed when this record was written. The drop analysis of
+       VDD had ended: 56.7 mV worst (8.09%) at 0.650 W, average 2.23 mV.
+       The four worst nodes are the lanes' VDD terminals, each of which
+       draws its lane's 141 mW at one point on M1 at the lane's middle
+       (u_lane2 0.6433 V at 406.4, 224.9 um; u_lane0 0.6469 V); the worst
+       of the top's own cells, hold34288, reads 0.6849 V (2.16%).
 
 The whole run of session ``2026-12-24_lane_grid_top_tree`` printed more
 than its excerpt holds before it was stopped: power, DRC (the deck on 476 of

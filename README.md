@@ -45,7 +45,9 @@ setup at SS on the host input paths and +1.3 ps of hold in sign-off, and
 seven pins over the 320 ps slew limit, worst 347 ps (634 ps before); both
 are listed in `signoff/pending` (`runs/2026-12-24_lane_hops.rst`). The
 sign-off's drop analysis of the top read 8.09% on VDD at 0.650 W, against
-its 2% share, which is listed too.
+its 2% share, at the lanes' supply terminals, where each lane's current is
+drawn at one point; the worst of the top's own cells reads 2.16%. This is
+listed too.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"). A later RTL change needs a reason from a
