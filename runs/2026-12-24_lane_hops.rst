@@ -118,7 +118,7 @@ Checks of the top layout of ``d46ff61``
        (u_lane2 0.6433 V at 406.4, 224.9 um; u_lane0 0.6469 V); the worst
        of the top's own cells, hold34288, reads 0.6849 V (2.16%).
 
-The whole run of session ``2026-12-24_lane_grid_top_tree`` printed more
+The whole run of ``2026-12-24_lane_grid_top_tree`` printed more
 than its excerpt holds before it was stopped: power, DRC (the deck on 476 of
 2,376 windows), parasitics and corners passed, electrical failed (before its
 pending row) and slack was open. Its drop analysis of VDD had finished, and
