@@ -1,5 +1,9 @@
 include = "signoff/vdsp_top.limits.toml"
 design = "designs/vdsp_top.json"
+# The top's timing audit of the functional mode at the slow corner ran past the
+# default time-out (run record "Whole sign-off of the top"); every tool gets eight
+# times as long.
+patience = 8
 
 [vars]
 layout = "build/vdsp_top"
