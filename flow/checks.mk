@@ -148,3 +148,28 @@ ir-drop-top:
 	  LANE_POWER_MW=$(or $(IR_LANE_POWER_MW),$(shell cat $(CHECKS_DIR)/ir_drop/lane_power_mw.txt 2>/dev/null)) \
 	  BUMP_PITCH=$(IR_BUMP_PITCH) LIMIT_PCT=2.0 REPORT_DIR=$(CHECKS_DIR)/ir_drop THREADS=$(CHECK_THREADS) \
 	  bash scripts/ir_drop.sh $(PNR) -exit
+
+# grid study of the top
+# The top's routed layout with its supply grid laid again under changed
+# settings of flow/top_settings.tcl, and the drop of VDD on each, in
+# OpenROAD's drop analysis (scripts/grid_study.tcl). Each lane draws the
+# figure of the lane's whole sign-off run.
+GRID_STUDY_DEF ?= $(TOP_DIR)/8_final.def
+GRID_STUDY_LANE_MW ?= 141.0
+GRID_STUDY_TOOL ?= openroad -no_splash -threads $(CHECK_THREADS) -exit
+GRID_STUDY_VARIANTS = present mesh_2u_10u8 m7_10u8 m5_5u4 mesh_5u4 mesh_1u6_5u4
+grid_study_settings_present =
+grid_study_settings_mesh_2u_10u8 = mesh_width 2.0 mesh_pitch 10.8
+grid_study_settings_m7_10u8 = mesh_width 2.0 mesh_pitch 10.8 m7_strap_pitch 10.8
+grid_study_settings_m5_5u4 = mesh_width 2.0 mesh_pitch 10.8 m7_strap_pitch 10.8 m5_strap_pitch 5.4
+grid_study_settings_mesh_5u4 = mesh_width 2.0 mesh_pitch 5.4 m7_strap_pitch 10.8 m5_strap_pitch 5.4
+# The deck wants 1 um between M8 (and M9) shapes with edges over 1 um long
+# (M8.S.8), which 2 um straps every 5.4 um do not leave.
+grid_study_settings_mesh_1u6_5u4 = mesh_pitch 5.4 m7_strap_pitch 10.8 m5_strap_pitch 5.4
+
+grid-study: $(addprefix grid-study-,$(GRID_STUDY_VARIANTS))
+
+$(addprefix grid-study-,$(GRID_STUDY_VARIANTS)): grid-study-%:
+	NAME=$* SETTINGS="$(grid_study_settings_$*)" DEF_FILE=$(GRID_STUDY_DEF) SDC_FILE=$(TOP_SDC) \
+	  LANE_DIR=$(LANE_DIR) LANE_POWER_MW=$(GRID_STUDY_LANE_MW) REPORT_DIR=$(CHECKS_DIR)/grid_study \
+	  bash scripts/grid_study.sh $(GRID_STUDY_TOOL)
