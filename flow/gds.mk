@@ -54,7 +54,7 @@ $(TOP_DIR)/4_place.gds: $(TOP_DIR)/4_place.odb $(LANE_DIR)/4_place.gds $(LANE_DI
 
 # pictures
 # The placed top is drawn with each lane's own placement in it.
-draw_layout = $(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(1) --out $@ --style $(2) --width $(3)
+draw_layout = $(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(1) --out $@ --style $(2) --width $(3) $(4)
 
 gds-images: $(IMAGE_DIR)/vdsp_lane_routed.png $(IMAGE_DIR)/vdsp_top_routed.png \
   $(IMAGE_DIR)/vdsp_top_placed_lanes.png
@@ -62,8 +62,10 @@ gds-images: $(IMAGE_DIR)/vdsp_lane_routed.png $(IMAGE_DIR)/vdsp_top_routed.png \
 $(IMAGE_DIR)/vdsp_lane_routed.png: $(LANE_GDS) scripts/layout_picture.py
 	$(call draw_layout,$<,routed,540)
 
+# The top's M8 and M9 meshes, a strap every 5.4 um, would cover the picture:
+# it is drawn up to M7.
 $(IMAGE_DIR)/vdsp_top_routed.png: $(TOP_GDS) scripts/layout_picture.py
-	$(call draw_layout,$<,routed,720)
+	$(call draw_layout,$<,routed,720,--top-metal 70)
 
 $(IMAGE_DIR)/vdsp_top_placed_lanes.png: $(TOP_DIR)/4_place.gds scripts/layout_picture.py
 	$(call draw_layout,$<,placed,720)

@@ -24,6 +24,9 @@ def parse_arguments():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--style", choices=("routed", "placed"), default="routed")
     parser.add_argument("--width", type=int, default=720, help="picture width in pixels")
+    parser.add_argument("--top-metal", type=int, default=90,
+                        help="GDS layer of the highest metal drawn in the routed style, with its vias "
+                             "below; a dense supply mesh above it would hide the rest")
     parser.add_argument("--colors", type=int, default=64,
                         help="palette size of the written PNG, to keep it small")
     return parser.parse_args()
@@ -93,7 +96,9 @@ def stack_rank(info):
     return 0
 
 
-def routed_layers(view):
+def routed_layers(view, top_metal):
+    if top_metal not in METAL_COLORS:
+        raise ValueError(f"no metal on GDS layer {top_metal}")
     layout = view.cellview(0).layout()
     infos = {(info.layer, info.datatype): info for info in
              (layout.get_info(index) for index in layout.layer_indexes())}
@@ -101,6 +106,10 @@ def routed_layers(view):
     for info in sorted(infos.values(), key=lambda info: (stack_rank(info), info.layer, info.datatype)):
         source = f"{info.layer}/{info.datatype}@1"
         if info.datatype != 0 or info.layer in CELL_BOUNDARIES:
+            continue
+        if info.layer in METAL_COLORS and info.layer > top_metal:
+            continue
+        if info.layer in VIA_LAYERS and VIA_LAYERS[info.layer] > top_metal:
             continue
         if info.layer in OUTLINE_LAYERS:
             view.insert_layer(view.end_layers(), layer(source, 0x000000, 0xc8c8c8, dither=1))
@@ -139,7 +148,7 @@ def main():
     if arguments.style == "placed":
         placed_layers(view)
     else:
-        routed_layers(view)
+        routed_layers(view, arguments.top_metal)
     view.max_hier()
 
     layout = view.cellview(0).layout()
