@@ -104,18 +104,27 @@ set clock_layers M4-M7
 set signal_wire_layers {M4 M5}
 
 # power grid
+# Sign-off read 8.09% of static drop on VDD at the lanes' supply terminals
+# with M5 every 10.8 um, M7 every 21.6 um and the M8 and M9 meshes every
+# 25 um, against the top's 2% share. M7 every 10.8 um lays the same straps
+# over every lane (the lane pitch, 140.4 um, is 13 of its pitches), M8 and
+# M9 every 5.4 um feed them, and M5 every 5.4 um serves the cells south of
+# the lanes; the 1.6 um mesh straps keep the deck's 1 um between wide M8 and
+# M9 shapes. Our grid study read 0.90% at a lane and 1.13% at a cell on the
+# top so laid out (run record "Supply grid of the top"). M8 and M9 carry no
+# signal at the top.
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m5_strap_offset 2.0
 set m6_strap_width 0.288
 set m6_strap_pitch 10.8
 set m6_strap_offset 2.0
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 set m7_strap_offset 5.0
 set mesh_width 1.6
-set mesh_pitch 25.0
+set mesh_pitch 5.4
 set mesh_offset 6.0
 set window_strap_width 0.12
 set window_strap_pitch 5.4
