@@ -621,21 +621,33 @@ Power grid
      - M6
      - 0.288 um every 5.4 um, the lane's supply pins
    * - top
-     - M5, M6
-     - as in the lane, outside the lanes, and M5 every 5.4 um over each
+     - M5
+     - 0.12 um every 5.4 um outside the lanes, and every 5.4 um over each
        window macro
    * - top
+     - M6
+     - 0.288 um every 10.8 um outside the lanes
+   * - top
      - M7
-     - 0.544 um every 21.6 um, joined to the lanes' M6 straps
+     - 0.544 um every 10.8 um, joined to the lanes' M6 straps; the lane
+       pitch, 140.4 um, is 13 of these pitches, so every lane has the same
+       straps over it
    * - top
      - M8, M9
-     - 1.6 um every 25 um, the M9 straps being the top's supply pins
+     - 1.6 um every 5.4 um, the M9 straps being the top's supply pins; the
+       1.1 um between a VDD and a VSS strap keeps the deck's 1 um between
+       M8 (and M9) shapes with edges over 1 um long
 
 The macros' supply pins run across them on M4 and are joined by the M5
 straps above them. Sign-off draws each vector file macro's current at the
 macro's centre; with straps every 10.8 um and 0.12 um straps every 4 um
 over the macros the lane dropped 2.34%, and with this grid 0.61%, against
-its 1% share. The top's M5 and M6 straps stop 3 um short of each
+its 1% share. At the top, with M5 every 10.8 um, M7 every 21.6 um and
+the meshes every 25 um, sign-off read 8.09% at the lanes' supply
+terminals against the top's 2% share, and our grid study (``make
+grid-study``) 8.10%; on the grid above the study reads 0.90% at a lane
+and 1.13% at a cell (run record "Supply grid of the top"). The top's M5
+and M6 straps stop 3 um short of each
 lane's sides, since the lanes' exchange pins on M4 and M6 face each other
 across the channels, and straps that reached the lane's edge shorted to
 them in the first detailed route. The vias between M6 and M7 are spaced 0.078 um and

@@ -42,3 +42,8 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-24_lane_grid_top_tree,vdsp_top,routed ECO,114282,-25.1,-405.8,4.9,,0,15387.2,2026-12-24_lane_grid_top_tree.rst
 2026-12-24_lane_hops,vdsp_top,global route,,3.4,0.0,-39.1,2,,,2026-12-24_lane_hops.rst
 2026-12-24_lane_hops,vdsp_top,routed ECO,111894,-21.1,-651.1,5.1,,0,,2026-12-24_lane_hops.rst
+2026-12-25_top_grid,vdsp_top,placement,,43.8,0.0,13.4,,,,2026-12-25_top_grid.rst
+2026-12-25_top_grid,vdsp_top,clock tree,,-108.3,-1191.8,-13.2,,,,2026-12-25_top_grid.rst
+2026-12-25_top_grid,vdsp_top,shift hold,,,,10.0,,,,2026-12-25_top_grid.rst
+2026-12-25_top_grid,vdsp_top,global route,,-32.1,-2769.2,0.1,4,,,2026-12-25_top_grid.rst
+2026-12-25_top_grid,vdsp_top,routed ECO,117776,-24.4,-1506.8,4.6,,0,,2026-12-25_top_grid.rst

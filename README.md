@@ -20,34 +20,35 @@ lane's GDS merged into the top's. `signoff run` ran whole on the lane at
 commit `c347fcf`, on its new power grid: **SIGNOFF PASS** (27 checks
 passed; static drop 0.61% against its 1% share; excerpt in
 `runs/signoff/vdsp_lane_2026-12-24.txt`, figures in `runs/signoff.csv`).
-The top was laid out again on that lane at commit `30b4a50`, with the
-crossing, shift-hold and slew findings of its first whole run mended and
-its clock tree and port hold repair reworked
-(`runs/2026-12-24_lane_grid_top_tree.rst`). No whole run of the top has
-ended yet: one at `30b4a50` was stopped after about 4 h 20 min, and one at
-`d46ff61` after 1 h 55 min. Between them, and with `--only` runs on the same
-layout, these checks of the top have reported: lock, size,
-design, structure, equivalence, bench, placement, macros, RTL, coverage,
-gate-level simulation, LVS, mutants, crossings, supplies, power, DRC (the
-deck on 476 of 2,376 windows), routing, parasitics and corners passed
-(excerpts in `runs/signoff/vdsp_top_2026-12-24b.txt` and
-`runs/signoff/vdsp_top_2026-12-24c.txt`). On the layout of
-`d46ff61`, the clocks, SDC, constraints and exceptions checks of the top
-ended in ERROR: their audit of the functional mode at SS had not finished
-within its time-out of 60 minutes (patience 3), and its log holds only
-STA-1010 warnings, "No common period was found between clocks clk and
-ring_clk" (the shift mode's audit finished in 59 minutes). These four
-checks have not judged the top. The drop and levels checks had not
-reported when this was written, and the top has no record in
-`runs/signoff.csv`. At commit `5dbe9c2` the lane hops
-take M5 at three times its width, and the top laid out so reads -27.1 ps of
-setup at SS on the host input paths and +1.3 ps of hold in sign-off, and
-seven pins over the 320 ps slew limit, worst 347 ps (634 ps before); both
-are listed in `signoff/pending` (`runs/2026-12-24_lane_hops.rst`). The
-sign-off's drop analysis of the top read 8.09% on VDD at 0.650 W, against
-its 2% share, at the lanes' supply terminals, where each lane's current is
-drawn at one point; the worst of the top's own cells reads 2.16%. This is
-listed too.
+
+At commit `aef7887` the top has a denser supply grid (M5 every 5.4 um, M7
+every 10.8 um, M8 and M9 meshes every 5.4 um), because sign-off's drop
+analysis read 8.09% on VDD at the lanes' supply terminals on the grid
+before it, against the top's 2% share. Our grid study (`make
+grid-study`, OpenROAD's drop analysis, which read 8.10% on the old grid)
+reads 0.90% at a lane and 1.13% at a cell on the top laid out on the new
+grid. On that layout sign-off's `--only` runs read -30.3 ps of setup at
+SS on the host input paths, +6.5 ps of hold, and two pins over the
+320 ps slew limit, worst 378 ps (both listed in `signoff/pending`), and
+its grid, placement and macros checks passed; its drop check, which needs
+the power check's run of the bench, has not run on the new grid
+(`runs/2026-12-25_top_grid.rst`, excerpts in
+`runs/signoff/vdsp_top_2026-12-25.txt`).
+
+A whole run of the top with `--record` ran at commit `f055b92`, on the
+layout that the flow built before the grid change, with eight times the
+tools' time-out; it had not ended when this was written, and the top has
+no record in `runs/signoff.csv` (`runs/2026-12-25_top_signoff.rst`). Of its
+checks, lock, size, design, structure, equivalence, RTL, bench, coverage,
+mutants, crossings, gate-level simulation, DRC (the deck on 476 of 2,376
+windows), supplies, parasitics, corners and LVS passed, and slack
+(-27.1 ps) and electrical (seven slew pins) were open on their pending
+rows. Earlier `--only` runs passed routing on this layout, placement and
+macros on its placement (commit `d46ff61`), and power on the layout of
+`30b4a50`. The clocks, SDC, constraints and exceptions checks
+have not judged the top: their audit of the functional mode at SS ran
+out of its 60-minute time-out in an earlier run, and in this one was still
+running.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"). A later RTL change needs a reason from a
@@ -67,30 +68,30 @@ traced.
 
 Figures come from the runs recorded in `runs/`: the lane's layout figures
 from `runs/2026-12-24_lane_grid_top_tree.rst` and the top's from
-`runs/2026-12-24_lane_hops.rst` (the flow's own, at the slow corner for
+`runs/2026-12-25_top_grid.rst` (the flow's own, at the slow corner for
 setup and the worse of slow and fast for hold), the sign-off figures from
 the `signoff run` of each level named above, and the
-bench figures from the lane's whole run. Our own checks ran on these layouts too (`make checks`, flat timing on the
-flow's netlists and parasitics).
+bench figures from the lane's whole run. Our own checks ran on the layouts of `d46ff61` (`make checks`, flat timing on the
+flow's netlists and parasitics), not yet on that of `aef7887`.
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +29.6 ps setup at SS (sign-off); top at commit `5dbe9c2`: -27.1 ps at SS on the host input paths (sign-off, listed), -21.1 ps (flow); before it, -40.6 ps (sign-off timing report at `30b4a50`); flat, both levels, on the layouts of `d46ff61`: -42.1 ps |
-| hold | 8 ps uncertainty at every corner | lane: +1.8 ps at FF (sign-off); top at `5dbe9c2`: +1.3 ps (sign-off), +5.1 ps (flow); before it, +8.3 ps at FF (sign-off timing report at `30b4a50`); flat on the layouts of `d46ff61`: +5.0 ps at FF |
+| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +29.6 ps setup at SS (sign-off); top at commit `aef7887`: -30.3 ps at SS on the host input paths (sign-off, listed), -24.4 ps (flow); at `5dbe9c2` and `f055b92`: -27.1 ps (sign-off), -21.1 ps (flow); before it, -40.6 ps (sign-off timing report at `30b4a50`); flat, both levels, on the layouts of `d46ff61`: -42.1 ps |
+| hold | 8 ps uncertainty at every corner | lane: +1.8 ps at FF (sign-off); top at `aef7887`: +6.5 ps (sign-off), +4.6 ps (flow); at `5dbe9c2`: +1.3 ps (sign-off), +5.1 ps (flow); before it, +8.3 ps at FF (sign-off timing report at `30b4a50`); flat on the layouts of `d46ff61`: +5.0 ps at FF |
 | MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` |
 | SAD rate | 97% of 128 a cycle | 126.65 (98.9%), bench run `test=workload` |
 | lane width | 16 to 32 bytes | 32 |
-| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top as synthesized at commit `30b4a50`; routed: lane 98,764 placed cells (sign-off), top 111,894 at `5dbe9c2` (flow) |
+| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top as synthesized at commit `30b4a50`; routed: lane 98,764 placed cells (sign-off), top 117,776 at `aef7887`, 111,894 at `5dbe9c2` (flow) |
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.5% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top: 0 router violations and the routing check passed at `5dbe9c2` (sign-off); on the layout of `d46ff61` the routing check passed and the DRC deck found nothing on 476 of 2,376 windows (sign-off) |
+| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top: 0 router violations at `aef7887` (flow), and the routing check passed at `5dbe9c2` (sign-off); on the layout of `d46ff61` the routing check passed and the DRC deck found nothing on 476 of 2,376 windows (sign-off) |
 | clock trees | built, port registers near the mean | lane 283 ps mean latency at SS, 40 ps skew, 35.8 ps clock slew (sign-off); top: 377 to 700 ps at SS after the tree (flow); the clocks check had not reported |
-| SLVT | at most 32% of cells | lane 14.0%, top 12.3% at `5dbe9c2` (routed, flow) |
+| SLVT | at most 32% of cells | lane 14.0%, top 7.7% at `aef7887`, 12.3% at `5dbe9c2` (routed, flow) |
 | banned cells | none | 0 in every netlist |
 | mutants | 85% of 30, 70% of 20 in control | lane 93.3%, 85.0% in control (sign-off); top passed (sign-off, excerpt) |
 | coverage | 90% of lines and branches | 100% lines, 100% branches (lane sign-off run) |
 | equivalence | final netlist equal to the RTL | lane: proved in sign-off; top: proved in sign-off |
-| static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top: 8.09% on VDD (56.7 mV at 0.650 W), read in the log of the sign-off's drop analysis at `30b4a50`, whose check had not printed when the run was stopped; listed |
+| static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top: 8.09% on VDD (56.7 mV at 0.650 W), read in the log of the sign-off's drop analysis at `30b4a50`, whose check had not printed when the run was stopped; listed. On the grid of `aef7887`, our grid study: 0.90% at a lane, 1.13% at a cell (sign-off not run) |
 | power | | lane 141.0 mW on the workload (sign-off); top: the power check passed at `30b4a50`, and its drop analysis took 0.650 W |
 | own checks | scan shift, reset from all-X, flat timing, static drop | on the layouts of `d46ff61`: scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
 
@@ -127,7 +128,7 @@ Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
 `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
 both levels), `make checks` (our own scan shift, reset, flat timing and
-static drop checks), `make equiv-lane`, `make equiv-top`, `make sim` (the
+static drop checks), `make grid-study` (the top's drop on grid variants), `make equiv-lane`, `make equiv-top`, `make sim` (the
 bench in the simulator), `make signoff`.
 
 Required tools: the machine's `signoff` command (the project's sign-off;
