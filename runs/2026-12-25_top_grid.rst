@@ -135,3 +135,15 @@ took 204,114 um of global routes against 223,437 and M3 337,373 against
 M7 and were taken down the channels. This agrees with the trial of
 ``2026-12-24_lane_hops.rst`` that gave the same nets the rule, and the
 flow keeps the rule where placement gave it.
+
+Own checks on the new layout
+----------------------------
+
+With the lane of ``c347fcf``: ``make scan-shift-top reset-xcheck-layout
+TOP_DIR=`` the new layout's folder: all 20 chains of the top shift their
+patterns with the listed length and parity, and no control output is
+unknown in 21,934 checks over 1,200 cycles after reset. ``make flat-timing``
+on the top netlist and parasitics of the ``--only slack,electrical`` run
+and the lane's whole run: -30.8 ps of setup at SS (the host input paths;
+-2,597.6 ps in all) and +1.9 ps of hold at FF; the worst path into a lane
+has +55.6 ps, out of a lane +77.7 ps.

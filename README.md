@@ -72,7 +72,9 @@ from `runs/2026-12-24_lane_grid_top_tree.rst` and the top's from
 setup and the worse of slow and fast for hold), the sign-off figures from
 the `signoff run` of each level named above, and the
 bench figures from the lane's whole run. Our own checks ran on the layouts of `d46ff61` (`make checks`, flat timing on the
-flow's netlists and parasitics), not yet on that of `aef7887`.
+flow's netlists and parasitics), and the scan shift of the top, the reset check
+of the layout netlists, flat timing (on the netlist and parasitics of the
+`--only slack,electrical` run) and the grid study on that of `aef7887`.
 
 | target | specification | measured |
 |---|---|---|
@@ -93,7 +95,7 @@ flow's netlists and parasitics), not yet on that of `aef7887`.
 | equivalence | final netlist equal to the RTL | lane: proved in sign-off; top: proved in sign-off |
 | static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top: 8.09% on VDD (56.7 mV at 0.650 W), read in the log of the sign-off's drop analysis at `30b4a50`, whose check had not printed when the run was stopped; listed. On the grid of `aef7887`, our grid study: 0.90% at a lane, 1.13% at a cell (sign-off not run) |
 | power | | lane 141.0 mW on the workload (sign-off); top: the power check passed at `30b4a50`, and its drop analysis took 0.650 W |
-| own checks | scan shift, reset from all-X, flat timing, static drop | on the layouts of `d46ff61`: scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
+| own checks | scan shift, reset from all-X, flat timing, static drop | on the top of `aef7887` (with the lane of `c347fcf`): scan shift through all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -30.8 ps setup at SS and +1.9 ps hold at FF, grid study 0.90% at a lane and 1.13% at a cell; on the layouts of `d46ff61`: scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
 
 ## Documents
 
