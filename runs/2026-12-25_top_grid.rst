@@ -108,8 +108,10 @@ floorplan (folder ``top11``).
      - 6.33 mV (0.90%) at ``u_lane0``, 7.91 mV (1.13%) at ``hold40544``
 
 Sign-off on the new layout ran ``--only slack,electrical`` (``-j 4``),
-``--only grid,placement,macros`` (``-j 3``), both with ``-D layout=`` its
-folder: grid, placement and macros passed. The worst setup paths are the
+``--only grid,placement,macros`` (``-j 3``) and ``--only routing``
+(``-j 2``), each with ``-D layout=`` its folder: grid, placement, macros
+and routing passed (1.850 m of signal wire, against 1.817 m on the layout
+of ``d46ff61``). The worst setup paths are the
 host input ports into ``u_host_if`` and ``u_host_result`` at both grids,
 as in the pending row; the worst, ``host_op_insn[23]`` into
 ``u_host_if.insn_q[23]``, passes eight hold buffers. Sign-off's drop check

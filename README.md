@@ -30,7 +30,7 @@ reads 0.90% at a lane and 1.13% at a cell on the top laid out on the new
 grid. On that layout sign-off's `--only` runs read -30.3 ps of setup at
 SS on the host input paths, +6.5 ps of hold, and two pins over the
 320 ps slew limit, worst 378 ps (both listed in `signoff/pending`), and
-its grid, placement and macros checks passed; its drop check, which needs
+its grid, placement, macros and routing checks passed; its drop check, which needs
 the power check's run of the bench, has not run on the new grid
 (`runs/2026-12-25_top_grid.rst`, excerpts in
 `runs/signoff/vdsp_top_2026-12-25.txt`).
@@ -86,7 +86,7 @@ of the layout netlists, flat timing (on the netlist and parasitics of the
 | cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top as synthesized at commit `30b4a50`; routed: lane 98,764 placed cells (sign-off), top 117,776 at `aef7887`, 111,894 at `5dbe9c2` (flow) |
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.5% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top: 0 router violations at `aef7887` (flow), and the routing check passed at `5dbe9c2` (sign-off); on the layout of `d46ff61` the routing check passed and the DRC deck found nothing on 476 of 2,376 windows (sign-off) |
+| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top: 0 router violations and the routing check passed at `aef7887` and at `5dbe9c2` (sign-off); on the layout of `d46ff61` the routing check passed and the DRC deck found nothing on 476 of 2,376 windows (sign-off) |
 | clock trees | built, port registers near the mean | lane 283 ps mean latency at SS, 40 ps skew, 35.8 ps clock slew (sign-off); top: 377 to 700 ps at SS after the tree (flow); the clocks check had not reported |
 | SLVT | at most 32% of cells | lane 14.0%, top 7.7% at `aef7887`, 12.3% at `5dbe9c2` (routed, flow) |
 | banned cells | none | 0 in every netlist |
