@@ -149,3 +149,6 @@ on the top netlist and parasitics of the ``--only slack,electrical`` run
 and the lane's whole run: -30.8 ps of setup at SS (the host input paths;
 -2,597.6 ps in all) and +1.9 ps of hold at FF; the worst path into a lane
 has +55.6 ps, out of a lane +77.7 ps.
+``check_floorplan.py`` passes all 30 of its checks on the new placement,
+and ``make equiv-top`` proves the new final netlist equal to the RTL
+(exit 0, with ``scan_en`` held at 0, as CI runs it).
