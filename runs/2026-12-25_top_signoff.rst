@@ -16,7 +16,8 @@ of ``2026-12-25_top_grid.rst``.
 What it printed
 ---------------
 
-Up to 2 h 10 min after its start (the times are the run's own):
+The run was stopped after 3 h 56 min, without a verdict, because this
+session had to end. It had printed (the times are the run's own):
 
 ::
 
@@ -41,6 +42,7 @@ Up to 2 h 10 min after its start (the times are the run's own):
     OPEN  slack        35 of 36 items passed, 7483 s
     PASS  corners      11 of 11 items passed, 7500 s
     PASS  lvs          7 of 7 items passed, 7821 s
+    PASS  macros       11 of 11 items passed, 11684 s
 
 Electrical and slack were open on their pending rows: seven pins over
 320 ps at SS, worst ``u_axi_master.u_write.u_w_slice._2717_/A`` at
@@ -49,8 +51,20 @@ Electrical and slack were open on their pending rows: seven pins over
 ran on 476 of the die's 2,376 windows and found nothing; 218,365 markers
 lie in the 15 rules that stock blocks break too, which it does not judge.
 
-Still running when this was written: the timing audit of the functional
-mode at SS (the clocks, SDC, constraints and exceptions checks wait for
-it); placement, macros, routing, power, drop and levels had not printed.
+The timing audit of the functional mode at SS, which had run out of its
+60 minutes before, ran 58 minutes and ended this time; the shift mode's
+audit at SS started after it. The clocks, SDC, constraints and exceptions
+checks print once the audits have ended; the shift mode's audit had not
+ended when the run was stopped, some 40 minutes in. Placement, routing,
+power, drop, clocks, SDC, constraints, exceptions and levels had not
+printed, and the run wrote no record. Of these, earlier ``--only`` runs
+passed routing on this layout, placement on its placement (commit
+``d46ff61``) and power on the layout of ``30b4a50``; the clocks, SDC,
+constraints, exceptions, drop and levels checks have not judged the top.
+
+Since commit ``aef7887`` the flow builds the top on a new supply grid
+(``2026-12-25_top_grid.rst``), so the next whole run is on that layout.
+Its audits alone took some two hours here, one after the other, so it is
+best started on an idle machine.
 
 Excerpts are in ``runs/signoff/vdsp_top_2026-12-25.txt``.

@@ -37,18 +37,18 @@ the power check's run of the bench, has not run on the new grid
 
 A whole run of the top with `--record` ran at commit `f055b92`, on the
 layout that the flow built before the grid change, with eight times the
-tools' time-out; it had not ended when this was written, and the top has
-no record in `runs/signoff.csv` (`runs/2026-12-25_top_signoff.rst`). Of its
+tools' time-out; it was stopped after 3 h 56 min without a verdict when
+this session had to end, and the top has no record in `runs/signoff.csv` (`runs/2026-12-25_top_signoff.rst`). Of its
 checks, lock, size, design, structure, equivalence, RTL, bench, coverage,
 mutants, crossings, gate-level simulation, DRC (the deck on 476 of 2,376
-windows), supplies, parasitics, corners and LVS passed, and slack
+windows), supplies, parasitics, corners, LVS and macros passed, and slack
 (-27.1 ps) and electrical (seven slew pins) were open on their pending
-rows. Earlier `--only` runs passed routing on this layout, placement and
-macros on its placement (commit `d46ff61`), and power on the layout of
-`30b4a50`. The clocks, SDC, constraints and exceptions checks
-have not judged the top: their audit of the functional mode at SS ran
-out of its 60-minute time-out in an earlier run, and in this one was still
-running.
+rows. Earlier `--only` runs passed routing on this layout, placement on
+its placement (commit `d46ff61`), and power on the layout of `30b4a50`.
+The clocks, SDC, constraints, exceptions, drop and levels checks have not
+judged the top: their audit of the functional mode at SS, which ran out of
+its 60-minute time-out in an earlier run, ended in 58 minutes in this one,
+and the shift mode's audit had not ended when the run was stopped.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"). A later RTL change needs a reason from a
