@@ -14,7 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M5 at three times the width and twice the spacing. Of the trials on one
 # clock tree (run record "Lane hops on the top"), this read best in sign-off:
 # keeping the hops on M6 and M7 made them wander on M6, and M5 at four times
-# the width sent two hops down a channel on M3.
+# the width sent two hops down a channel on M3. The detailed router draws the
+# hops at each layer's own width all the same (see the hop rule in the top's
+# placement stage).
 if {$level eq "top"} {
   set hop_rule [[ord::get_db_block] findNonDefaultRule lane_crossing_hop]
   set m5 [[ord::get_db_tech] findLayer M5]

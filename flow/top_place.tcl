@@ -108,8 +108,12 @@ puts "[llength $crossings] nets cross the lanes between the north strip and the 
 
 # A hop runs some 230 um on M7 with no room for a repeater, so the wire's
 # resistance sets the slew at its far end: 445 ps against 320 at the worst
-# foot in sign-off, behind a BUFx12f. The hops get M7 wires of twice the
-# width, at twice the spacing.
+# foot in sign-off, behind a BUFx12f. The rule asks for M7 wires of twice the
+# width, at twice the spacing. The router does not draw that width: in the
+# routed DEF of commit aef7887 every segment of the hops on M5 and M7 is
+# marked TAPER, at the layer's own width, and sign-off's extraction reads
+# their resistance so (201.9 um of M7 at 2,525 ohm on one hop). Whether the
+# rule's spacing holds was not checked.
 create_ndr -name lane_crossing_hop -width {M7 *2} -spacing {M7 *2}
 foreach net $hop_nets {
   assign_ndr -ndr lane_crossing_hop -net [$net getName]
