@@ -177,3 +177,33 @@ $(addprefix grid-study-,$(GRID_STUDY_VARIANTS)): grid-study-%:
 	NAME=$* SETTINGS="$(grid_study_settings_$*)" DEF_FILE=$(GRID_STUDY_DEF) SDC_FILE=$(TOP_SDC) \
 	  LANE_DIR=$(LANE_DIR) LANE_POWER_MW=$(GRID_STUDY_LANE_MW) REPORT_DIR=$(CHECKS_DIR)/grid_study \
 	  bash scripts/grid_study.sh $(GRID_STUDY_TOOL)
+
+# port window probe of the top
+# The routed top extracted in OpenROAD (scripts/probe_extract.tcl), then the
+# setup at SS and the hold at FF of the host port paths in the router's timer,
+# as routed and with the flavour swaps that PORT_PROBE_SWAPS names
+# (scripts/probe_port_window.tcl). A probe between sign-off runs, which
+# saves nothing; its figures are the router's timer's, not sign-off's.
+PORT_PROBE_DIR ?= $(CHECKS_DIR)/port_probe
+PORT_PROBE_PORTS ?= host_*
+PORT_PROBE_SWAPS ?= SWAP_HOLD_VT=SL SWAP_CLOCK_VT=R CLOCK_SHARE=0.6
+PORT_PROBE_ENV = DESIGN=vdsp_top BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/8_final.v \
+  SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE_DIR) THREADS=1 STAGE=8_final \
+  SPEF=$(PORT_PROBE_DIR)/vdsp_top.spef PORTS='$(PORT_PROBE_PORTS)' $(PORT_PROBE_SWAPS)
+.PHONY: port-probe
+# It reads the layout as it stands and builds nothing.
+port-probe:
+	for f in $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(LANE_DIR)/vdsp_lane.lef; do \
+	  test -f $$f || { echo "port probe: $$f is missing"; exit 1; }; done
+	mkdir -p $(PORT_PROBE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE_DIR)/vdsp_lane.lef" \
+	  DEF=$(TOP_DIR)/8_final.def SPEF=$(PORT_PROBE_DIR)/vdsp_top.spef \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/probe_extract.tcl \
+	  > $(PORT_PROBE_DIR)/extract.log 2>&1 || (tail -20 $(PORT_PROBE_DIR)/extract.log; false)
+	grep -q "^probe extraction: done" $(PORT_PROBE_DIR)/extract.log
+	for corner in slow fast; do \
+	  CORNER=$$corner $(PORT_PROBE_ENV) $(PNR) -exit scripts/probe_port_window.tcl \
+	    > $(PORT_PROBE_DIR)/window_$$corner.log 2>&1 || { tail -20 $(PORT_PROBE_DIR)/window_$$corner.log; exit 1; }; \
+	  grep -q "^port window $$corner: done" $(PORT_PROBE_DIR)/window_$$corner.log || exit 1; \
+	  grep "^port window" $(PORT_PROBE_DIR)/window_$$corner.log; \
+	done
