@@ -562,15 +562,20 @@ northern pins. The hop over the lane is kept from repair until placement
 ends, and the rest of the net lies in the band, where repair can buffer
 it. Without these buffers, repair placed its buffers over the lanes and
 the legalizer moved them aside, into detours of up to twice the distance.
-The hops, some 230 um of M7 with no room for a repeater, are routed at
+The hops, some 230 um of M7 with no room for a repeater, carry a rule of
 twice the width and spacing on M7: at the usual width the worst foot saw
-445 ps of slew against 320 ps at sign-off, and with the wider wire 277 ps
-in the flow's extraction. Where the hops cluster over a lane, M7 fills up
+445 ps of slew against 320 ps at sign-off, and the flow's extraction read
+277 ps with the rule. Where the hops cluster over a lane, M7 fills up
 and the router takes some down the 12 um channels between lanes on M5,
 which hold no cells; there the least width gave up to 634 ps in sign-off.
 The hop rule therefore also takes M5 at three times its width and twice
 its spacing, set before global routing: the worst foot then read 347 ps
 in sign-off, still over the limit (run record "Lane hops on the top").
+The router does not draw the rule's widths, however: in the routed top of
+commit ``aef7887`` every hop segment on M5 and M7 lies at the layer's own
+width, as sign-off's extraction reads it, and the flow's extraction and
+timer read the worst foot some 100 ps under sign-off's (run record "Port
+window and lane hops of the top").
 
 The top's signal wires are estimated on M4 and M5, which carry its long
 wires, rather than with the platform's average, which has 1.6 times M4's
