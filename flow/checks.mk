@@ -151,7 +151,7 @@ ir-drop-top:
 
 # grid study of the top
 # The top's routed layout with its supply grid laid again under changed
-# settings of flow/top_settings.tcl, and the drop of VDD on each, in
+# settings of flow/top_settings.tcl, and the drop of VDD and VSS on each, in
 # OpenROAD's drop analysis (scripts/grid_study.tcl). Each lane draws the
 # figure of the lane's whole sign-off run.
 GRID_STUDY_DEF ?= $(TOP_DIR)/8_final.def

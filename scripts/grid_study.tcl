@@ -1,4 +1,4 @@
-# Static drop of the top's VDD on a routed layout whose supply grid is laid
+# Static drop of the top's VDD and VSS on a routed layout whose supply grid is laid
 # again from the recipe of flow/top_pdn.tcl, with some of the settings of
 # flow/top_settings.tcl changed. It compares grids before a layout is run
 # on one: the signal wires and cells stay as they are, and only the grid
@@ -112,40 +112,45 @@ foreach inst [$block getInsts] {
 if {$lanes != 4} {
   error "grid study: $lanes lanes found, not 4"
 }
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set voltages $report_dir/${name}_VDD.voltage.csv
-analyze_power_grid -net VDD -voltage_file $voltages
+# Each supply net in turn: VDD against the supply, VSS against 0 V.
+set lines {}
+foreach {net_name nominal} [list VDD $supply VSS 0.0] {
+  set_pdnsim_net_voltage -net $net_name -voltage $nominal
+  set voltages $report_dir/${name}_${net_name}.voltage.csv
+  analyze_power_grid -net $net_name -voltage_file $voltages
 
-# worst lane terminal and worst cell
-set stream [open $voltages]
-gets $stream
-set worst_lane {"" 1e9}
-set worst_cell {"" 1e9}
-set rows 0
-while {[gets $stream line] >= 0} {
-  set fields [split $line ","]
-  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
-    error "grid study: unread line in $voltages: $line"
+  # worst lane terminal and worst cell
+  set stream [open $voltages]
+  gets $stream
+  set worst_lane {"" -1}
+  set worst_cell {"" -1}
+  set rows 0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ","]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      error "grid study: unread line in $voltages: $line"
+    }
+    incr rows
+    set inst [lindex $fields 0]
+    set drop [expr {abs([lindex $fields 5] - $nominal)}]
+    if {[regexp {^u_lane[0-3]$} $inst]} {
+      if {$drop > [lindex $worst_lane 1]} { set worst_lane [list $inst $drop] }
+    } elseif {$drop > [lindex $worst_cell 1]} {
+      set worst_cell [list $inst $drop]
+    }
   }
-  incr rows
-  set inst [lindex $fields 0]
-  set volts [lindex $fields 5]
-  if {[regexp {^u_lane[0-3]$} $inst]} {
-    if {$volts < [lindex $worst_lane 1]} { set worst_lane [list $inst $volts] }
-  } elseif {$volts < [lindex $worst_cell 1]} {
-    set worst_cell [list $inst $volts]
+  close $stream
+  if {$rows == 0 || [lindex $worst_lane 0] eq ""} {
+    error "grid study: no lane terminal in $voltages"
   }
+  set line [format "grid study %s %s: worst lane %s %.2f mV (%.2f%%), worst cell %s %.2f mV (%.2f%%), settings {%s}" \
+    $name $net_name [lindex $worst_lane 0] [expr {[lindex $worst_lane 1] * 1e3}] \
+    [expr {100.0 * [lindex $worst_lane 1] / $supply}] \
+    [lindex $worst_cell 0] [expr {[lindex $worst_cell 1] * 1e3}] \
+    [expr {100.0 * [lindex $worst_cell 1] / $supply}] [setting SETTINGS]]
+  puts $line
+  lappend lines $line
 }
-close $stream
-if {$rows == 0 || [lindex $worst_lane 0] eq ""} {
-  error "grid study: no lane terminal in $voltages"
-}
-set line [format "grid study %s: worst lane %s %.2f mV (%.2f%%), worst cell %s %.2f mV (%.2f%%), settings {%s}" \
-  $name [lindex $worst_lane 0] [expr {($supply - [lindex $worst_lane 1]) * 1e3}] \
-  [expr {100.0 * ($supply - [lindex $worst_lane 1]) / $supply}] \
-  [lindex $worst_cell 0] [expr {($supply - [lindex $worst_cell 1]) * 1e3}] \
-  [expr {100.0 * ($supply - [lindex $worst_cell 1]) / $supply}] [setting SETTINGS]]
-puts $line
 set stream [open $report_dir/${name}.txt w]
-puts $stream $line
+puts $stream [join $lines "\n"]
 close $stream
