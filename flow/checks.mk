@@ -160,7 +160,7 @@ GRID_STUDY_TOOL ?= openroad -no_splash -threads $(CHECK_THREADS) -exit
 # Each variant states every grid setting that the variants change: old is
 # the grid of commit 5dbe9c2, flow the one that flow/top_settings.tcl gives.
 grid_old = m5_strap_pitch 10.8 m7_strap_pitch 21.6 mesh_width 1.6 mesh_pitch 25.0
-GRID_STUDY_VARIANTS = flow old mesh_2u_10u8 m7_10u8 m5_5u4 mesh_5u4 mesh_1u6_5u4
+GRID_STUDY_VARIANTS = flow old mesh_2u_10u8 m7_10u8 m5_5u4 mesh_5u4 mesh_1u6_5u4 m7_offset_10u4 m7_pitch_5u4
 grid_study_settings_flow =
 grid_study_settings_old = $(grid_old)
 grid_study_settings_mesh_2u_10u8 = $(grid_old) mesh_width 2.0 mesh_pitch 10.8
@@ -170,6 +170,10 @@ grid_study_settings_mesh_5u4 = $(grid_old) mesh_width 2.0 mesh_pitch 5.4 m7_stra
 # The deck wants 1 um between M8 (and M9) shapes with edges over 1 um long
 # (M8.S.8), which 2 um straps every 5.4 um do not leave.
 grid_study_settings_mesh_1u6_5u4 = $(grid_old) mesh_pitch 5.4 m7_strap_pitch 10.8 m5_strap_pitch 5.4
+# Two variants of the flow's grid: its M7 straps with VDD and VSS swapped,
+# and twice as many.
+grid_study_settings_m7_offset_10u4 = m7_strap_offset 10.4
+grid_study_settings_m7_pitch_5u4 = m7_strap_pitch 5.4
 
 grid-study: $(addprefix grid-study-,$(GRID_STUDY_VARIANTS))
 
