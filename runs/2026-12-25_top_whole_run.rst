@@ -29,8 +29,10 @@ whose tiles ran after the timing audits. Of its checks, these had printed
 - open on their pending rows: drop (``drop/VSS``), electrical (``slew``
   at every corner in both modes) and slack (``setup/func/SS``);
 - not printed: routing and levels. An ``--only`` run passed routing on
-  this layout before (``2026-12-25_top_grid.rst``); levels has not judged
-  the top.
+  this layout before (``2026-12-25_top_grid.rst``), and ``signoff run
+  signoff/vdsp_top.toml --only levels`` in the same checkout after the
+  stop passed levels in 90 s (the lane's whole run of ``c347fcf`` says
+  PASS on the same GDS and RTL).
 
 The clocks, SDC, constraints and exceptions checks judged the top for the
 first time: the port registers lie within 30.9 ps of the mean clock

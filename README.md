@@ -32,8 +32,8 @@ on their rows in `signoff/pending`: slack (-30.3 ps of setup at SS on the
 host input paths, 159 endpoints; hold passes at every corner), electrical
 (two lane hop feet over the 320 ps slew limit, worst 378 ps) and drop
 (VDD 0.90%, but VSS 2.64% at the lanes' terminals against the top's 2%
-share). Routing (which passed in an earlier `--only` run on this layout)
-and levels had not printed. The record is
+share). Routing and levels had not printed; routing passed in an earlier
+`--only` run on this layout, and levels in an `--only` run after the stop. The record is
 `runs/2026-12-25_top_whole_run.rst`, with the printed lines in
 `runs/signoff/vdsp_top_2026-12-25b.txt`; `runs/signoff.csv` has no
 figures of the top.
