@@ -6,7 +6,6 @@ module acc_array
   import vdsp_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
   input  logic                           scan_en,
   input  logic [7:0]                     row_write,
   input  logic [LANE_BYTES*ACC_BITS-1:0] write_data,
@@ -24,7 +23,6 @@ module acc_array
       .clk(clk),
       .enable(row_write[r]),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(clk_row[r])
     );
 

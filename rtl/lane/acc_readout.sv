@@ -39,7 +39,6 @@ module acc_readout
     .clk(clk),
     .enable(step.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_row)
   );
 
@@ -84,7 +83,6 @@ module acc_readout
     .clk(clk),
     .enable(round_step_q.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_shifted)
   );
 
@@ -121,7 +119,6 @@ module acc_readout
     .clk(clk),
     .enable(saturate_step_q.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_result)
   );
 

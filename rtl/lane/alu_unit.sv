@@ -4,7 +4,6 @@ module alu_unit
   import lane_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic [1:0]           lane_id,
   input  step_t                compute,
@@ -86,7 +85,6 @@ module alu_unit
     .clk(clk),
     .enable(compute.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_result)
   );
 

@@ -49,7 +49,6 @@ module mac_unit
     .clk(clk),
     .enable(compute.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_product)
   );
 

@@ -269,7 +269,6 @@ module operand_path
       .clk(clk),
       .enable(align_enable[j]),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(clk_align[j])
     );
 
@@ -293,7 +292,6 @@ module operand_path
     .clk(clk),
     .enable(load_a),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_operand_a)
   );
 
@@ -301,7 +299,6 @@ module operand_path
     .clk(clk),
     .enable(load_b),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_operand_b)
   );
 

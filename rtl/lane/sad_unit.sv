@@ -39,7 +39,6 @@ module sad_unit
     .clk(clk),
     .enable(compute_valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_difference)
   );
 

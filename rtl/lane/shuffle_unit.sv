@@ -77,7 +77,6 @@ module shuffle_unit
     .clk(clk),
     .enable(compute.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_send)
   );
 
@@ -93,7 +92,6 @@ module shuffle_unit
     .clk(clk),
     .enable(exchange_q.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_receive)
   );
 
@@ -141,7 +139,6 @@ module shuffle_unit
     .clk(clk),
     .enable(select_step_q.valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_result)
   );
 

@@ -219,7 +219,6 @@ module vdsp_lane
   // units
   alu_unit u_alu (
     .clk(clk),
-    .rst_n(reset_n_q),
     .scan_en(scan_en),
     .lane_id(lane_id_q),
     .compute(compute[PATH_ALU]),
@@ -244,7 +243,6 @@ module vdsp_lane
 
   acc_array u_acc_array (
     .clk(clk),
-    .rst_n(reset_n_q),
     .scan_en(scan_en),
     .row_write(mac_row_write),
     .write_data(mac_sum),

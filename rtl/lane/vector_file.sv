@@ -38,7 +38,6 @@ module vector_file
     .clk(clk),
     .enable(load_capture),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_load)
   );
 
@@ -78,7 +77,6 @@ module vector_file
     .clk(clk),
     .enable(store_capture),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(clk_store)
   );
 

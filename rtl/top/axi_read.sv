@@ -98,7 +98,6 @@ module axi_read (
     .clk(clk),
     .enable(rready_q),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(capture_clk)
   );
 
@@ -116,7 +115,6 @@ module axi_read (
     .clk(clk),
     .enable(beat_in),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(relay_clk)
   );
 
@@ -201,7 +199,6 @@ module axi_read (
       .clk(clk),
       .enable(stage_write_q[h]),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(stage_clk)
     );
 
@@ -275,7 +272,6 @@ module axi_read (
     .clk(clk),
     .enable(copy),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(output_clk)
   );
 

@@ -50,7 +50,6 @@ module axi_slice #(
     .clk(clk),
     .enable(out_load),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(out_clk)
   );
 
@@ -62,7 +61,6 @@ module axi_slice #(
     .clk(clk),
     .enable(skid_load),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(skid_clk)
   );
 

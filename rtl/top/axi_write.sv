@@ -147,7 +147,6 @@ module axi_write (
       .clk(clk),
       .enable(capture && capture_slot_q == s),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(stage_clk)
     );
 

@@ -106,7 +106,6 @@ module result_buffer #(
     .clk(clk),
     .enable(load_possible),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(out_clk)
   );
 

@@ -50,7 +50,6 @@ module rotator (
       .clk(clk),
       .enable(row_valid),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(column_clk)
     );
 
@@ -65,7 +64,6 @@ module rotator (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     rotator_lane u_rotator_lane (
       .clk(clk),
-      .rst_n(rst_n),
       .scan_en(scan_en),
       .row_valid(row_valid),
       .row_shift(row_offset[4:0]),

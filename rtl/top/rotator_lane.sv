@@ -1,7 +1,6 @@
 // Rotator stage 2 for one lane, with the lane-pin flip-flops
 module rotator_lane (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         row_valid,
   input  logic [4:0]   row_shift,
@@ -39,7 +38,6 @@ module rotator_lane (
     .clk(clk),
     .enable(pair_valid || axi_valid),
     .scan_en(scan_en),
-    .rst_n(rst_n),
     .gated_clk(load_clk)
   );
 

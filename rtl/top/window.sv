@@ -80,7 +80,6 @@ module window (
       .clk(clk),
       .enable(fill_ready),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(capture_clk)
     );
 
@@ -154,7 +153,6 @@ module window (
       .clk(clk),
       .enable(macro_valid),
       .scan_en(scan_en),
-      .rst_n(rst_n),
       .gated_clk(row_clk)
     );
 
