@@ -146,6 +146,13 @@ reason = "no operation reads func[11:7]; the field keeps its width for later fun
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["axi_awvalid", "axi_wvalid", "axi_arvalid"]
+modes = ["func"]
+reason = "rst_n is also the interconnect's ARESETn, and AXI4 wants the three valids low from the moment it is asserted, so it gates them at the pins through an AND gate; no register lies behind that gate"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -176,7 +183,7 @@ reason = "the ring node keeps a two-stage copy of the synchronized core reset in
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.frame_kind*", "u_ring_node.frame_address*", "u_ring_node.frame_data*"]
-reason = "the frame holds still from the request's rise until the acknowledge has been seen, and the core reads it only once the synchronized request is high"
+reason = "the frame's kind, address and data hold still from the request's rise until the acknowledge has been seen, and the core reads them only once the synchronized request is high after being seen low since its reset ended; an access that the node abandons leaves them as they were, and its request either ends while the core is in reset or is already high when the core's reset ends (minimum length of rst_n), so the core never acts on it"
 
 [[crossing]]
 scheme = "qualified"

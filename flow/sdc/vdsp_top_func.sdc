@@ -88,7 +88,8 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # Both resets are asserted at any time and enter two-flop synchronizers, one for each
 # clock. We bound the wire to the first stage by one core cycle, and drop hold there
-# because the synchronizer, not timing, settles the sample.
+# because the synchronizer, not timing, settles the sample. rst_n also gates the three
+# AXI valids at the pins, and the same bound, less their output delay, holds that path.
 set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -3,10 +3,12 @@
 // order as one 16-beat burst each. A read address goes out only when every
 // earlier store has its write response, and a write address only when every
 // earlier load has its last read beat. Every AXI output comes from a flip-flop,
-// and every AXI input ends at the flip-flops of its channel at the north edge.
+// the valids and readies through an AND gate with a reset, and every AXI input
+// ends at the flip-flops of its channel at the north edge.
 module axi_master (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          bus_rst_n,
   input  logic          scan_en,
 
   // commands from the issue logic
@@ -96,7 +98,7 @@ module axi_master (
   logic          load_last_beat;
 
   // address channels
-  logic          awvalid_q;
+  logic          aslice_wvalid;
   logic          arvalid_q;
   logic [29:0]   address_q;
   logic [3:0]    cache_q;
@@ -110,6 +112,7 @@ module axi_master (
   logic          response_in;
   logic [2:0]    stores_open_next;
   logic          write_error_q;
+  logic          slice_wvalid;
 
   // completion
   logic          load_done;
@@ -147,7 +150,7 @@ module axi_master (
   // Loads count as open until their last read beat and stores until their
   // write response. The head waits while the other direction has one open.
   assign dispatch_load = head_valid & ~head_store & (stores_open_q == 3'd0) & ~arvalid_q;
-  assign dispatch_store = head_valid & head_store & (loads_open_q == 3'd0) & ~awvalid_q;
+  assign dispatch_store = head_valid & head_store & (loads_open_q == 3'd0) & ~aslice_wvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,10 +166,10 @@ module axi_master (
   // channels share one address register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      awvalid_q <= 1'b0;
+      aslice_wvalid <= 1'b0;
       arvalid_q <= 1'b0;
     end else begin
-      awvalid_q <= dispatch_store | (awvalid_q & ~axi_awready);
+      aslice_wvalid <= dispatch_store | (aslice_wvalid & ~axi_awready);
       arvalid_q <= dispatch_load | (arvalid_q & ~axi_arready);
     end
   end
@@ -174,7 +177,7 @@ module axi_master (
   // The register follows the queue head while neither channel is valid, so
   // its enable comes from flip-flops and not from the dispatch decision.
   always_ff @(posedge clk) begin
-    if (!awvalid_q && !arvalid_q) begin
+    if (!aslice_wvalid && !arvalid_q) begin
       address_q <= queue_addr_q[queue_read_q];
       cache_q <= cfg_axi_cache;
       prot_q <= cfg_axi_prot;
@@ -253,7 +256,7 @@ module axi_master (
     .store_chunk(axi_store_chunk),
     .store_grant(axi_store_grant),
     .store_data(store_data),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(slice_wvalid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wlast(axi_wlast)
@@ -262,9 +265,14 @@ module axi_master (
   // outputs
   assign axi_cmd_done = done_q;
   assign axi_write_error = write_error_q;
-  assign axi_bready = bready_q;
+  // AXI4 has the valids low from the moment ARESETn is asserted, before
+  // the synchronizer can clear their flip-flops, so the pin's reset gates
+  // them directly.
+  assign axi_awvalid = aslice_wvalid & bus_rst_n;
+  assign axi_wvalid = slice_wvalid & bus_rst_n;
+  assign axi_arvalid = arvalid_q & bus_rst_n;
+  assign axi_bready = bready_q & rst_n;
 
-  assign axi_awvalid = awvalid_q;
   assign axi_awaddr = {address_q, 10'd0};
   assign axi_awlen = 8'd15;
   assign axi_awsize = 3'd6;
@@ -273,7 +281,6 @@ module axi_master (
   assign axi_awprot = prot_q;
   assign axi_wstrb = {64{1'b1}};
 
-  assign axi_arvalid = arvalid_q;
   assign axi_araddr = {address_q, 10'd0};
   assign axi_arlen = 8'd15;
   assign axi_arsize = 3'd6;
@@ -285,7 +292,7 @@ module axi_master (
   queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !(axi_cmd_valid && queue_count_q == 3'd4));
   one_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
-    !(awvalid_q && arvalid_q));
+    !(aslice_wvalid && arvalid_q));
   response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !vdsp_pkg::reset_applied)
     !response_in || stores_open_q != 3'd0);
 

@@ -279,7 +279,9 @@ module axi_read (
     load_data_q <= copy_slot_q ? {stage[3], stage[2]} : {stage[1], stage[0]};
   end
 
-  assign axi_rready = rready_q;
+  // rready_q falls only at the edge at which the reset acts, so the
+  // synchronized reset also holds the pin low from that edge on.
+  assign axi_rready = rready_q & rst_n;
   assign read_error = read_error_q;
   assign load_request = request_q;
   assign load_reg = load_reg_q;

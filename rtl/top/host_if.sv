@@ -45,7 +45,9 @@ module host_if (
     end
   end
 
-  assign host_op_ready = ready_q;
+  // ready_q falls only at the edge at which the reset acts, so the
+  // synchronized reset also holds the pin low from that edge on.
+  assign host_op_ready = ready_q & rst_n;
   assign capture_valid = valid_q & taken_q;
   assign capture_insn = insn_q;
   assign capture_scalar = scalar_q;

@@ -36,6 +36,8 @@ module ring_node (
   logic        ack_seen;
 
   logic [1:0]  frame_kind;
+  logic        answered;
+  logic        refused;
   logic [5:0]  frame_hop;
   logic [7:0]  frame_address;
   logic [31:0] frame_data;
@@ -55,6 +57,7 @@ module ring_node (
   logic        out_valid_next;
   logic        access_pending_next;
   logic        in_ready_next;
+  logic        in_ready_q;
 
   // resets and synchronizers
   reset_sync u_reset_sync (
@@ -91,6 +94,10 @@ module ring_node (
     .data_out(ack_seen)
   );
 
+  // in_ready_q falls only at the edge at which the node's reset acts, so the
+  // synchronized reset also holds the pin low from that edge on.
+  assign ring_in_ready = in_ready_q & node_rst_n;
+
   // frame decode
   assign in_take = ring_in_valid && ring_in_ready;
   assign in_for_node = !ring_in_data[47] && ring_in_data[45:40] == 6'd0;
@@ -112,13 +119,13 @@ module ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (!node_rst_n) begin
-      ring_in_ready <= 1'b0;
+      in_ready_q <= 1'b0;
       ring_out_valid <= 1'b0;
       access_pending <= 1'b0;
       ring_request <= 1'b0;
       ack_taken <= 1'b0;
     end else begin
-      ring_in_ready <= in_ready_next;
+      in_ready_q <= in_ready_next;
       ring_out_valid <= out_valid_next;
       access_pending <= access_pending_next;
       ring_request <= request_start || (ring_request && !ack_arrived && !abandon);
@@ -133,10 +140,6 @@ module ring_node (
       frame_hop <= in_hop_next;
       frame_address <= ring_in_data[39:32];
       frame_data <= ring_in_data[31:0];
-    end else if (abandon) begin
-      frame_kind <= KIND_REFUSED;
-    end else if (access_done) begin
-      frame_kind <= KIND_REPLY;
     end
 
     if (ack_arrived) begin
@@ -144,7 +147,24 @@ module ring_node (
     end
   end
 
-  assign ring_out_data = {frame_kind, frame_hop, frame_address, frame_data};
+  // The answer's kind is kept apart from frame_kind, which drives
+  // request_read, so that an abandon leaves the request fields as they were
+  // while the core may still see the request high.
+  always_ff @(posedge ring_clk) begin
+    if (in_take) begin
+      answered <= 1'b0;
+      refused <= 1'b0;
+    end else if (abandon) begin
+      answered <= 1'b1;
+      refused <= 1'b1;
+    end else if (access_done) begin
+      answered <= 1'b1;
+      refused <= 1'b0;
+    end
+  end
+
+  assign ring_out_data = {answered ? (refused ? KIND_REFUSED : KIND_REPLY) : frame_kind,
+                          frame_hop, frame_address, frame_data};
 
   // held request fields
   assign request_read = frame_kind[0];

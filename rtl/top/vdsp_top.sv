@@ -287,6 +287,7 @@ module vdsp_top (
   axi_master u_axi_master (
     .clk(clk),
     .rst_n(core_rst_n),
+    .bus_rst_n(rst_n),
     .scan_en(scan_en),
     .axi_cmd_valid(axi_cmd_valid),
     .axi_cmd_store(axi_cmd_store),

@@ -28,6 +28,7 @@ module window (
   output logic [6:0]    row_offset
 );
 
+  logic          fill_ready_q;
   logic          fill_accept;
   logic          fill_write;
   logic          capture_full;
@@ -47,6 +48,9 @@ module window (
   logic [255:0]  macro_data [8];
 
   // fill capture
+  // fill_ready_q falls only at the edge at which the reset acts, so
+  // the synchronized reset also holds the pin low from that edge on.
+  assign fill_ready = fill_ready_q & rst_n;
   assign fill_accept = fill_valid && fill_ready;
   assign fill_write = capture_full && !address_valid;
   assign capture_full_next = fill_accept || (capture_full && !fill_write);
@@ -54,10 +58,10 @@ module window (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_full <= 1'b0;
-      fill_ready <= 1'b0;
+      fill_ready_q <= 1'b0;
     end else begin
       capture_full <= capture_full_next;
-      fill_ready <= !capture_full_next;
+      fill_ready_q <= !capture_full_next;
     end
   end
 
@@ -70,7 +74,7 @@ module window (
     end
   end
 
-  // The gates open on fill_ready alone, and fill_valid picks between new and
+  // The gates open on fill_ready_q alone, and fill_valid picks between new and
   // held data. A clock gate's enable is due well before the registers' clock
   // edge, which fill_valid, arriving late from the pin, would miss.
   for (genvar column = 0; column < 4; column++) begin : g_capture
@@ -78,7 +82,7 @@ module window (
 
     clock_gate u_capture_gate (
       .clk(clk),
-      .enable(fill_ready),
+      .enable(fill_ready_q),
       .scan_en(scan_en),
       .gated_clk(capture_clk)
     );
