@@ -19,8 +19,11 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, alone or together,
-and must each stay low for at least 30 ns while both clocks run. The block
-synchronizes both edges of each reset itself.
+while both clocks run. ``rst_n`` must stay low for at least three
+``ring_clk`` periods plus four ``clk`` periods (33.5 ns with ``clk`` at
+1.15 GHz, longer at a slower ``clk``), and ``ring_rst_n`` for at least 30 ns.
+The block synchronizes both edges of each reset itself, but for the three
+AXI valids, which ``rst_n`` holds low directly.
 
 ``rst_n`` must also reset the interconnect's port for this AXI4 master
 (its ARESETn). The master forgets an unfinished burst at reset, and the

@@ -531,35 +531,53 @@ Resets
 ``rst_n`` resets everything clocked by ``clk``, and ``ring_rst_n`` the ring
 node. Either can be asserted alone, at any time and asynchronously to either
 clock. Each reset is synchronized to its clock at assertion and at release,
-so every register behind it changes only at a clock edge.
+so every register behind it changes only at a clock edge. Only the three AXI
+valids follow ``rst_n`` directly.
 
 Let A be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low. The top's registers are reset at edge A+2 and at every later edge of
 the reset, and the lanes' two edges later, since the control broadcast and
-the lane's own input each register the reset once more. From edge A+2 on, ``host_op_ready``,
-``fill_ready``, ``host_res_valid``, ``res_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low.
-A transfer taken at any edge up to A+2 is lost with everything else in
-flight.
+the lane's own input each register the reset once more. Let R be the first
+rising edge at which ``rst_n`` is sampled high again. The top's registers run
+from edge R+2 and the lanes' from R+4. The ports behave as follows.
 
-Let R be the first rising edge at which ``rst_n`` is sampled high again. The
-top's registers run from edge R+2 and the lanes' from R+4. The ready outputs
-rise after edge R+2, so the first instruction or fill can be taken at edge
-R+3, and it is carried out normally, since its control reaches the lanes
-two edges after issue, at R+5 at the earliest. Vector registers, accumulators and the
-window contents are not cleared by reset and are undefined after power-up.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - during and after a reset of ``rst_n``
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``
+     - low from the moment ``rst_n`` is low, and not high again before edge R+3
+   * - ``host_op_ready``, ``fill_ready``, ``axi_bready``, ``axi_rready``
+     - low at edge A+2 and at every later edge up to R+2, high again after
+       edge R+2 at the earliest
+   * - ``host_res_valid``, ``res_valid``
+     - low after edge A+2, until a new result is offered
+
+A transfer taken at edge A or A+1 is lost with everything else in flight, and
+no port takes one from A+2 to R+2. The first instruction or fill can be taken
+at edge R+3, and it is carried out normally, since its control reaches the
+lanes two edges after issue, at R+5 at the earliest.
+
+The vector registers, the accumulators and the window contents are kept
+through a reset of ``rst_n``, except what an instruction or fill in flight
+was writing before the reset reached it. They are undefined after power-up.
 The configuration registers return to their reset values.
 
 ``rst_n`` is also the ARESETn of the interconnect port for this master, so
 the interconnect forgets an unfinished burst at the same time, and no burst
-is left half done on either side. The master sends nothing for at least two
-cycles after it leaves reset.
+is left half done on either side.
 
-The minimum length of ``rst_n`` is 30 ns, which is three ``ring_clk``
-periods and covers the ring node's two-stage copy of the core reset, as well
-as the four cycles of synchronization and lane registering and the two
-gated clock edges that the core needs (about 5 ns at 1.15 GHz). The minimum
-length of ``ring_rst_n`` is 30 ns too. Both may be asserted together.
+The minimum length of ``rst_n`` is three ``ring_clk`` periods plus four
+``clk`` periods (33.5 ns with ``clk`` at 1.15 GHz and ``ring_clk`` at
+100 MHz, 43.3 ns with ``clk`` at 300 MHz). The ``clk`` periods let at least
+three edges sample the reset at any ``clk`` rate, so the core and the lanes
+are reset whatever the rate. The ``ring_clk`` periods cover the ring node's
+copy of the core reset, so that a ring access that the node abandons is
+never carried out after the reset (see Configuration ring).
+
+The minimum length of ``ring_rst_n`` is 30 ns (three ``ring_clk`` periods).
+Both resets may be asserted together.
 
 Configuration ring
 ------------------
@@ -626,23 +644,51 @@ reaches them through a four-phase request and acknowledge handshake, so an
 access takes a few ``ring_clk`` cycles, and the node takes no other frame
 meanwhile. Writes change AXI_ATTR for bursts that start afterwards.
 
-The node keeps a two-stage copy of the core reset in the ``ring_clk``
-domain. While that copy shows the core in reset, ``ring_in_ready`` is low
-for a frame that is for this node, so no access to a core register is taken
-while the logic behind it is in reset. Frames for other nodes still pass.
-If the core reset arrives while an access is under way, the access is
-abandoned and the node answers with a refused frame (kind 3), whose data is
-undefined. The register then holds either its old value or the written one,
-and is reset anyway. A frame taken after the node's copy of the core reset
-has cleared is carried out normally. The core side acts only on a request
-that it has seen low since its own reset ended, so a request that was
-raised before a core reset is never acted on twice.
+The node keeps a copy of the core's synchronized reset in the ``ring_clk``
+domain, through a two-stage synchronizer and one more register. Let cC be
+the first edge of ``ring_clk`` at which that synchronizer samples the core's
+reset low. The core's reset falls after edge A+1, so cC comes one or two
+``ring_clk`` periods after ``rst_n`` falls. A frame for this node can be
+taken up to edge cC+2. From edge cC+3 on ``ring_in_ready`` is low for a frame
+for this node until the copy clears, so no access to a core register is
+taken while the logic behind it is in reset. Such a frame waits at the port,
+and every frame behind it waits too. Frames for other nodes that reach the
+node still pass. Once the core's reset rises again, after edge R+1,
+``ring_in_ready`` rises for a frame for this node at the third ``ring_clk``
+edge, and a frame taken from then on is carried out normally.
+
+If the core reset arrives while an access is under way, the node abandons the
+access at edge cC+3 and answers with a refused frame (kind 3), whose data is
+undefined. A reply and a refused frame each tell what became of the access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - answer
+     - the access
+   * - reply (kind 2)
+     - was carried out, with the register's value after it in the data. If a
+       core reset acts after it, the register is reset like any other.
+   * - refused (kind 3)
+     - was abandoned. A write may have been carried out before the core reset
+       acted, and that reset then cleared it, so the register holds its reset
+       value after the reset. A refused access never takes effect after the
+       reset.
+
+The last guarantee rests on the minimum length of ``rst_n``. The node may
+raise its request as late as edge cC+2, and the core must still be in reset
+when that request has passed its own two-stage synchronizer. The core side
+acts only on a request that it has seen low since its own reset ended, so a
+request that is already high when the reset ends is never acted on, and a
+request that was raised before a core reset is never acted on twice.
 
 ``ring_rst_n`` alone clears the node and any frame it holds, which is lost
-without a reply. An access under way to a core register may then have been
-carried out or not. The core side sees the request fall and completes its
-half of the handshake, so the next access after the ring reset works
-normally.
+without a reply. Let rA be the first edge of ``ring_clk`` at which
+``ring_rst_n`` is sampled low. ``ring_in_ready`` is low at edge rA+2, where
+the node's registers are first reset, and at every later edge of the reset.
+An access under way to a core register may then have been carried out or
+not. The core side sees the request fall and completes its half of the
+handshake, so the next access after the ring reset works normally.
 
 Scan and test
 -------------

@@ -409,12 +409,18 @@ reset, or without reset where its content does not matter until written. The
 reset synchronizer (``reset_sync``) is two flip-flops without asynchronous
 clear, so that the reset asserts and releases only at clock edges and every
 path from it is timed. ``test_mode`` bypasses it. The synchronized core
-reset reaches each lane through one more register at the top.
+reset reaches each lane through one more register at the top. The ready
+outputs of the input ports are their flip-flops ANDed with the synchronized
+reset of their domain, since those flip-flops fall only at the edge at which
+the reset first acts. The three AXI valids are ANDed with ``rst_n`` as it
+stands at the pin, because AXI4 wants them low from the moment ARESETn is
+asserted.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
-wrapper, with the test enable on ``scan_en``. The wrapper opens the gate
-while its domain's reset is asserted, so every gated register sees its
-reset. Bit synchronizers are two flip-flops behind ``sync_bit``. The SRAMs
+wrapper, with the test enable on ``scan_en``. No register behind a gate
+has a reset, and the gate stays shut during a reset unless its own enable is
+raised, so the accumulator rows and every other gated register keep their
+contents through a reset. Bit synchronizers are two flip-flops behind ``sync_bit``. The SRAMs
 sit behind ``window_ram`` and ``regfile_ram``. Flip-flops, latches and clock
 gates are LVT or RVT, never SLVT.
 
