@@ -607,13 +607,14 @@ answered by a reply with data 0.
      - read, write
      - 0x00000003
      - bits 3 to 0 drive ``axi_awcache`` and ``axi_arcache``, bits 6 to 4
-       drive ``axi_awprot`` and ``axi_arprot``
+       drive ``axi_awprot`` and ``axi_arprot``, bits 31 to 7 are not stored
+       and read as 0
    * - 0x02
      - STATUS
      - read, write 1 to clear
      - 0
      - bit 0 is set by a read response other than OKAY, bit 1 by a write
-       response other than OKAY
+       response other than OKAY, bits 31 to 2 read as 0
    * - 0x03
      - ISSUED
      - read
