@@ -583,11 +583,12 @@ other ports.
      - data
 
 A write or read frame with a hop count of zero is for this node. Any other
-write or read frame leaves with its hop count less one, and replies pass
-unchanged. A frame for this node is answered by a reply that carries the
-register's value after the access, with the frame's register address and a
-hop count of zero. A frame for an address that the node does not have is
-answered by a reply with data 0.
+write or read frame leaves with its hop count less one, and replies and
+refused frames pass unchanged. A frame for this node is answered by a reply
+that carries the register's value after the access, with the frame's
+register address and a hop count of zero. A refused frame carries the same
+hop count and address as a reply. A frame for an address that the node
+does not have is answered by a reply with data 0.
 
 .. list-table::
    :header-rows: 1
