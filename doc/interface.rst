@@ -626,7 +626,8 @@ does not have is answered by a reply with data 0.
 All four registers are core registers, held in the ``clk`` domain. The node
 reaches them through a four-phase request and acknowledge handshake, so an
 access takes a few ``ring_clk`` cycles, and the node takes no other frame
-meanwhile. Writes change AXI_ATTR for bursts that start afterwards.
+meanwhile. A write changes AXI_ATTR for bursts whose address is offered
+afterwards, and a burst whose address is already offered keeps its value.
 
 The node keeps a two-stage copy of the core reset in the ``ring_clk``
 domain. While that copy shows the core in reset, ``ring_in_ready`` is low
