@@ -318,7 +318,8 @@ unless stated.
    * - 0x0c
      - ``FENCE``
      - returns ``host_op_scalar`` on ``host_res`` once every earlier
-       instruction has completed
+       instruction has completed. A SAD has completed when its result is
+       in the buffer of its port, whether or not the port has handed it out
 
 Any other opcode is taken from the port and has no effect. Fields that an
 instruction does not use are ignored.
