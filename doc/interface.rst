@@ -457,10 +457,12 @@ requests meet on one address or resource.
        responses of every earlier store, and a store's write burst only
        after the last read beat of every earlier load
    * - a fill and a window load on one row
-     - a window load reads every fill accepted at an edge before the edge
-       at which it was accepted on ``host_op``. A fill accepted later may
-       or may not be seen. A fill accepted after the result of a FENCE
-       that follows the load is never seen by it
+     - a window load reads each half-row as one whole fill, never an older
+       one than an earlier window load read, and it sees every fill
+       accepted at an edge before the edge at which it was accepted on
+       ``host_op``. A fill accepted later may or may not be seen, but one
+       accepted after the result of a FENCE that follows the load is
+       offered on ``host_res`` is never seen by it
    * - two fills of the same half-row
      - the later one remains
    * - SAD results and FENCE on ``host_res``
