@@ -485,7 +485,17 @@ Each unit runs one instruction at a time for eight cycles, one chunk a
 cycle, and a dependent instruction follows its producer one chunk behind.
 With the window filled, a loop of WINDOW.LOAD and SAD keeps the SAD unit busy
 in every cycle (128 byte pairs a cycle), and a loop of MAC with READOUT keeps
-the MAC unit busy in every cycle (128 multiply-accumulates a cycle).
+the MAC unit busy in every cycle (128 multiply-accumulates a cycle), as long
+as the two sources of each SAD and MAC.VV lie in different bank slots.
+
+Two registers whose numbers are equal modulo 4 (v0 and v4, say) would share
+a slot if they were read in the same cycle. An instruction with two such
+sources reads one of them at least one cycle after the other, and holds its
+unit for one more cycle for each cycle of that gap. One register named as
+both sources is read once and costs nothing. A loop of WINDOW.LOAD to v4
+and SAD of v4 with v0 therefore gives one SAD every nine cycles (8/9 of the
+peak, 113.8 byte pairs a cycle), and each MAC.VV with two such sources
+costs a MAC loop at least one cycle.
 
 An instruction accepted at edge A can issue at the end of cycle A+2 at the
 earliest, and does so when nothing in the machine conflicts with it. The
