@@ -25,6 +25,9 @@ synchronizes both edges of each reset itself.
 ``rst_n`` must also reset the interconnect's port for this AXI4 master
 (its ARESETn). The master forgets an unfinished burst at reset, and the
 port must do the same, or the next burst would complete the old one.
+Because AXI4 requires ARESETn to be released synchronously to ACLK (AMBA
+AXI and ACE Protocol Specification, Clock and reset), the SoC must then
+release ``rst_n`` synchronously to ``clk``.
 
 Port timing
 -----------
