@@ -65,6 +65,11 @@ What is still open at the top, its host port paths, the lane hops' slew
 and the drop on VSS, calls for work on the clock tree, the hops' wiring
 and the supply grid, not on the RTL as far as it has been traced.
 
+The ECO that takes the kit update (its targets are the ECO rows of the
+table below) is not begun. There is no ECO script on the frozen database,
+no patch folder and no ECO sign-off configuration, and the banned cells are
+only kept out of the baseline.
+
 Figures come from the runs recorded in `runs/`: the lane's layout figures
 from `runs/2026-12-24_lane_grid_top_tree.rst` and the top's from
 `runs/2026-12-25_top_grid.rst` (the flow's own, at the slow corner for
@@ -94,6 +99,10 @@ of the layout netlists, flat timing (on the netlist and parasitics of the
 | equivalence | final netlist equal to the RTL | lane: proved in sign-off; top: proved in sign-off |
 | static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top on the layout of `aef7887`: VDD 0.90% (6.33 mV), VSS 2.64% (18.5 mV) at the lanes' terminals (sign-off's whole run at `76c9df7`; VSS listed); our grid study reads the same, and 0.81% and 1.33% with M7 straps every 5.4 um |
 | power | | lane 141.0 mW on the workload (sign-off); top: the power check passed in the whole run at `76c9df7` |
+| ECO banned cells | no instance of a cell that the kit update bans (every SLVT flip-flop, latch and clock gate, and the smallest-drive XOR, XNOR and majority cells of every Vt) at either level | not run |
+| ECO changed cells | at most 5% of standard-cell instances changed at each level | not run |
+| ECO wire capacitance | unit wire capacitance up 10% on M1 to M3 and 6% on M4 to M7, in the layer RC and the extraction rules, derived by script from the installed kit | not run |
+| ECO sign-off | SIGNOFF PASS at both levels, with the baseline's limits | not run |
 | own checks | scan shift, reset from all-X, flat timing, static drop | on the top of `aef7887` (with the lane of `c347fcf`): scan shift through all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -30.8 ps setup at SS and +1.9 ps hold at FF, grid study 0.90% at a lane and 1.13% at a cell; on the layouts of `d46ff61`: scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
 
 ## Documents
