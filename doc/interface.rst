@@ -318,7 +318,8 @@ unless stated.
    * - 0x0c
      - ``FENCE``
      - returns ``host_op_scalar`` on ``host_res`` once every earlier
-       instruction has completed
+       instruction has completed. A SAD has completed when its result is
+       in the buffer of its port, whether or not the port has handed it out
 
 Any other opcode is taken from the port and has no effect. Fields that an
 instruction does not use are ignored.
@@ -456,10 +457,12 @@ requests meet on one address or resource.
        responses of every earlier store, and a store's write burst only
        after the last read beat of every earlier load
    * - a fill and a window load on one row
-     - a window load reads every fill accepted at an edge before the edge
-       at which it was accepted on ``host_op``. A fill accepted later may
-       or may not be seen. A fill accepted after the result of a FENCE
-       that follows the load is never seen by it
+     - a window load reads each half-row as one whole fill, never an older
+       one than an earlier window load read, and it sees every fill
+       accepted at an edge before the edge at which it was accepted on
+       ``host_op``. A fill accepted later may or may not be seen, but one
+       accepted after the result of a FENCE that follows the load is
+       offered on ``host_res`` is never seen by it
    * - two fills of the same half-row
      - the later one remains
    * - SAD results and FENCE on ``host_res``
@@ -482,7 +485,17 @@ Each unit runs one instruction at a time for eight cycles, one chunk a
 cycle, and a dependent instruction follows its producer one chunk behind.
 With the window filled, a loop of WINDOW.LOAD and SAD keeps the SAD unit busy
 in every cycle (128 byte pairs a cycle), and a loop of MAC with READOUT keeps
-the MAC unit busy in every cycle (128 multiply-accumulates a cycle).
+the MAC unit busy in every cycle (128 multiply-accumulates a cycle), as long
+as the two sources of each SAD and MAC.VV lie in different bank slots.
+
+Two registers whose numbers are equal modulo 4 (v0 and v4, say) would share
+a slot if they were read in the same cycle. An instruction with two such
+sources reads one of them at least one cycle after the other, and holds its
+unit for one more cycle for each cycle of that gap. One register named as
+both sources is read once and costs nothing. A loop of WINDOW.LOAD to v4
+and SAD of v4 with v0 therefore gives one SAD every nine cycles (8/9 of the
+peak, 113.8 byte pairs a cycle), and each MAC.VV with two such sources
+costs a MAC loop at least one cycle.
 
 An instruction accepted at edge A can issue at the end of cycle A+2 at the
 earliest, and does so when nothing in the machine conflicts with it. The
@@ -601,11 +614,12 @@ other ports.
      - data
 
 A write or read frame with a hop count of zero is for this node. Any other
-write or read frame leaves with its hop count less one, and replies pass
-unchanged. A frame for this node is answered by a reply that carries the
-register's value after the access, with the frame's register address and a
-hop count of zero. A frame for an address that the node does not have is
-answered by a reply with data 0.
+write or read frame leaves with its hop count less one, and replies and
+refused frames pass unchanged. A frame for this node is answered by a reply
+that carries the register's value after the access, with the frame's
+register address and a hop count of zero. A refused frame carries the same
+hop count and address as a reply. A frame for an address that the node
+does not have is answered by a reply with data 0.
 
 .. list-table::
    :header-rows: 1
@@ -625,13 +639,14 @@ answered by a reply with data 0.
      - read, write
      - 0x00000003
      - bits 3 to 0 drive ``axi_awcache`` and ``axi_arcache``, bits 6 to 4
-       drive ``axi_awprot`` and ``axi_arprot``
+       drive ``axi_awprot`` and ``axi_arprot``, bits 31 to 7 are not stored
+       and read as 0
    * - 0x02
      - STATUS
      - read, write 1 to clear
      - 0
      - bit 0 is set by a read response other than OKAY, bit 1 by a write
-       response other than OKAY
+       response other than OKAY, bits 31 to 2 read as 0
    * - 0x03
      - ISSUED
      - read
@@ -642,7 +657,8 @@ answered by a reply with data 0.
 All four registers are core registers, held in the ``clk`` domain. The node
 reaches them through a four-phase request and acknowledge handshake, so an
 access takes a few ``ring_clk`` cycles, and the node takes no other frame
-meanwhile. Writes change AXI_ATTR for bursts that start afterwards.
+meanwhile. A write changes AXI_ATTR for bursts whose address is offered
+afterwards, and a burst whose address is already offered keeps its value.
 
 The node keeps a copy of the core's synchronized reset in the ``ring_clk``
 domain, through a two-stage synchronizer and one more register. Let cC be
