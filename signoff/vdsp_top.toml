@@ -146,13 +146,6 @@ reason = "no operation reads func[11:7]; the field keeps its width for later fun
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["axi_awvalid", "axi_wvalid", "axi_arvalid"]
-modes = ["func"]
-reason = "rst_n is also the interconnect's ARESETn, and AXI4 wants the three valids low from the moment it is asserted, so it gates them at the pins through an AND gate; no register lies behind that gate"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
