@@ -201,7 +201,9 @@ module reset_xcheck_tb;
       known("res_valid", res_valid);
       known("axi_awvalid", axi_awvalid);
       known("axi_wvalid", axi_wvalid);
-      known("axi_wlast", axi_wlast);
+      if (axi_wvalid === 1'b1) begin
+        known("axi_wlast", axi_wlast);
+      end
       known("axi_bready", axi_bready);
       known("axi_arvalid", axi_arvalid);
       known("axi_rready", axi_rready);
