@@ -148,21 +148,22 @@ if {[llength $missing] + [llength $partial] > 0} {
 }
 
 # figures
-if {$corner eq "fast"} {
-  set delay min
-  set kind hold
-} else {
-  set delay max
-  set kind setup
-}
-sta::with_output_to_variable figures {
-  report_worst_slack -$delay -digits 1
-  report_tns -$delay -digits 1
-}
-puts "flat timing $corner, $kind:"
-puts $figures
-if {![regexp {worst slack \S+ (-?[\d.]+)} $figures -> worst] || ![regexp {tns \S+ (-?[\d.]+)} $figures -> total]} {
-  error "flat timing: cannot read the slack figures"
+# Setup and hold are both judged at each corner, and the run fails on a
+# negative worst slack of either once the paths are written.
+set misses {}
+foreach {delay kind} {max setup min hold} {
+  sta::with_output_to_variable figures {
+    report_worst_slack -$delay -digits 1
+    report_tns -$delay -digits 1
+  }
+  puts "flat timing $corner, $kind:"
+  puts $figures
+  if {![regexp {worst slack \S+ (-?[\d.]+)} $figures -> worst] || ![regexp {tns \S+ (-?[\d.]+)} $figures -> total]} {
+    error "flat timing: cannot read the $kind slack figures"
+  }
+  if {$worst < 0} {
+    lappend misses "$kind $worst ps"
+  }
 }
 
 # Paths across a lane boundary, into the lanes and out of them
@@ -178,16 +179,24 @@ foreach lane $lanes {
   }
 }
 set paths $report_dir/flat_${corner}_paths.rpt
-report_checks -path_delay $delay -group_path_count $path_count -format full_clock_expanded \
-  -fields {slew cap fanout} > $paths
-foreach {label pins} [list into $into "out of" $out_of] {
-  puts "worst $kind paths $label the lanes:"
-  foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count $path_count \
-                  -sort_by_slack] {
-    puts [format "  %8.1f  %s -> %s" [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+file delete $paths
+foreach {delay kind} {max setup min hold} {
+  report_checks -path_delay $delay -group_path_count $path_count -format full_clock_expanded \
+    -fields {slew cap fanout} >> $paths
+  foreach {label pins} [list into $into "out of" $out_of] {
+    puts "worst $kind paths $label the lanes:"
+    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count $path_count \
+                    -sort_by_slack] {
+      puts [format "  %8.1f  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -path_delay $delay -through $pins -group_path_count $path_count \
+      -format full_clock_expanded >> $paths
   }
-  report_checks -path_delay $delay -through $pins -group_path_count $path_count \
-    -format full_clock_expanded >> $paths
 }
 puts "flat timing $corner: done"
+if {[llength $misses] > 0} {
+  puts "flat timing $corner: negative slack, [join $misses {, }]"
+  exit 1
+}
+puts "flat timing $corner: slack met"
