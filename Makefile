@@ -23,7 +23,7 @@ RTL := $(wildcard rtl/*/*.sv)
 BENCH := $(wildcard tb/*.sv)
 
 .PHONY: all synth synth-lane synth-top sim check check-netlists signoff-design signoff-bench \
-        signoff-early signoff-lane signoff-top signoff clean-synth ci-layout
+        signoff-early signoff-lane signoff-top signoff-build signoff clean-synth ci-layout
 
 all: synth
 
@@ -120,7 +120,19 @@ signoff-lane:
 signoff-top: signoff-lane
 	$(SIGNOFF) run signoff/vdsp_top.toml -j 4
 
-signoff: signoff-top
+# Whole sign-off: each level built to GDS, the top on the lane's final views, as
+# far as the build is out of date (from a clean checkout, all of it); the sign-off
+# command on both levels; and our own checks on what those runs extracted. A miss
+# of our own checks fails unless signoff/pending lists it.
+signoff-build:
+	$(MAKE) lane-final lane-views lane-gds
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-gds
+
+signoff: signoff-build
+	status=0; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

@@ -9,11 +9,18 @@ TOP_DIR ?= build/vdsp_top
 SIGNOFF_DIR ?= build/signoff
 CELL_MODELS ?= $(CHECKS_DIR)/cells
 
-.PHONY: checks scan-shift scan-shift-lane scan-shift-top scan-shift-lane-verilator \
+.PHONY: checks signoff-checks scan-shift scan-shift-lane scan-shift-top scan-shift-lane-verilator \
         scan-shift-top-verilator reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-layout \
         flat-timing flat-timing-slow flat-timing-fast ir-drop ir-drop-lane ir-drop-top
 
 checks: scan-shift reset-xcheck flat-timing ir-drop
+
+# The same checks for sign-off, where a miss that signoff/pending lists under
+# the check's target name is open rather than failed.
+OWN_CHECKS := scan-shift-lane scan-shift-top reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-layout \
+  flat-timing-slow flat-timing-fast ir-drop-lane ir-drop-top
+signoff-checks:
+	CHECKS_DIR=$(CHECKS_DIR) MAKE="$(MAKE)" bash scripts/own_checks.sh $(OWN_CHECKS)
 
 # scan shift
 # Each level's latest layout netlist, by stage number and without supply

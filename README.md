@@ -129,8 +129,12 @@ Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
 `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
 both levels), `make checks` (our own scan shift, reset, flat timing and
-static drop checks), `make grid-study` (the top's drop of VDD and VSS on grid variants), `make port-probe` (the top's host port paths on the router's timer, with trial flavour swaps), `make equiv-lane`, `make equiv-top`, `make sim` (the
-bench in the simulator), `make signoff`.
+static drop checks), `make signoff-checks` (the same checks, where a miss
+that `signoff/pending` lists under the check's target name, such as
+`flat-timing-slow`, is open), `make grid-study` (the top's drop of VDD and VSS on grid variants), `make port-probe` (the top's host port paths on the router's timer, with trial flavour swaps), `make equiv-lane`, `make equiv-top`, `make sim` (the
+bench in the simulator), `make signoff` (both levels built to GDS as far as
+the build is out of date, all of it from a clean checkout, then the whole
+sign-off run of each level and `make signoff-checks`).
 
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys, KLayout with
