@@ -23,7 +23,8 @@ RTL := $(wildcard rtl/*/*.sv)
 BENCH := $(wildcard tb/*.sv)
 
 .PHONY: all synth synth-lane synth-top sim check check-netlists signoff-design signoff-bench \
-        signoff-early signoff-lane signoff-top signoff-build signoff clean-synth ci-layout
+        signoff-early signoff-lane signoff-top signoff-build signoff clean-synth ci-layout \
+        ci-early-lane ci-early-top
 
 all: synth
 
@@ -92,27 +93,43 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 	    --out build/signoff/early-top
 
 # Layout check for CI, from an empty build folder: both levels synthesized, placed,
-# given their clock trees and routed in detail, the top on the lane's final views,
-# then the floorplan and cell checks, the sign-off checks of constraints, macros,
-# supplies, routing and slack on each routed level, and the proof of each level's
-# last netlist against the RTL. A miss fails unless signoff/pending lists it.
+# given their clock trees and routed in detail, the top on the lane's final views;
+# the early sign-off run of each level on its placed DEF, the top's with the lane's
+# views written, beside the stages that follow; then the floorplan and cell checks,
+# the sign-off checks of constraints, macros, supplies, routing and slack on each
+# routed level, and the proof of each level's last netlist against the RTL. A miss
+# fails unless signoff/pending lists it.
 LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
 LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing,slack,electrical,clocks
 # The top's audit of constraints and exceptions, its clock and routing checks had not
 # finished in a CI-like run when this list was set, so the top runs the rest for now.
+# Its early run judges constraints, exceptions and SDC on the placed DEF.
 TOP_LAYOUT_CHECKS := placement,macros,grid,slack,electrical
 # The lane's checks run while the top is laid out.
 ci-layout:
-	$(MAKE) lane-final
-	$(MAKE) lane-views lane-gds
+	$(MAKE) lane-place
+	$(MAKE) ci-early-lane > build/signoff-ci-lane-early.log 2>&1 & early=$$!; \
+	$(MAKE) lane-final lane-views lane-gds; built=$$?; \
+	wait $$early; early=$$?; cat build/signoff-ci-lane-early.log; \
+	[ $$built -eq 0 ] && [ $$early -eq 0 ]
 	$(SIGNOFF) run signoff/vdsp_lane.toml --only $(LAYOUT_CHECKS) -j 2 --out build/signoff/ci-lane-layout \
 	    > build/signoff-ci-lane-layout.log 2>&1 & lane=$$!; \
-	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-congestion && \
+	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-place; top=$$?; \
+	$(MAKE) ci-early-top > build/signoff-ci-top-early.log 2>&1 & early=$$!; \
+	[ $$top -eq 0 ] && $(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) top-final top-congestion && \
 	$(MAKE) LANE_LIB=$(LANE_SLOW_VIEW) check-floorplan check-netlists && \
 	$(SIGNOFF) run signoff/vdsp_top.toml --only $(TOP_LAYOUT_CHECKS) -j 2 --out build/signoff/ci-top-layout; \
-	top=$$?; wait $$lane; lane=$$?; cat build/signoff-ci-lane-layout.log; \
-	[ $$top -eq 0 ] && [ $$lane -eq 0 ]
+	top=$$?; wait $$lane; lane=$$?; wait $$early; early=$$?; \
+	cat build/signoff-ci-lane-layout.log build/signoff-ci-top-early.log; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$early -eq 0 ]
 	$(MAKE) equiv-lane equiv-top
+
+# early runs on the placed DEFs, as they stand
+ci-early-lane:
+	$(SIGNOFF) run signoff/vdsp_lane.toml --early $(LANE_DIR)/4_place.def -j 2 --out build/signoff/ci-lane-early
+
+ci-early-top:
+	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP_DIR)/4_place.def -j 2 --out build/signoff/ci-top-early
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vdsp_lane.toml -j 4

@@ -116,14 +116,19 @@ The test command, which CI runs from a clean checkout, is
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, and the layout check: both
 levels synthesized, placed, given clock trees, routed in detail and
-repaired, the top on the lane's final views; the floorplan and banned-cell
-checks; `signoff run --only` the checks of constraints, exceptions, SDC,
-placement, macros, supplies, routing, slack, clocks and electrical limits on
-the routed lane, and of placement, macros, supplies, slack and electrical
-limits on the routed top; and the proof of each level's last netlist
-against the RTL. A miss fails CI unless `signoff/pending` lists it. The
-top's checks of constraints, exceptions, SDC, clocks and routing are not in
-CI yet: they had not finished in a CI-like run when the list was set.
+repaired, the top on the lane's final views; `signoff run --early` on each
+level's placed DEF, the top's with the lane's final views, which judges
+constraints, exceptions, SDC and taps in every mode and corner with ideal
+clocks; the floorplan and banned-cell checks; `signoff run --only` the
+checks of constraints, exceptions, SDC, placement, macros, supplies,
+routing, slack, clocks and electrical limits on the routed lane, and of
+placement, macros, supplies, slack and electrical limits on the routed top;
+and the proof of each level's last netlist against the RTL. A miss fails CI
+unless `signoff/pending` lists it (an early run's under an `early/` key).
+The top's routed checks of constraints, exceptions, SDC, clocks and routing
+are not in CI yet: they had not finished in a CI-like run when the list was
+set. Its early run judges constraints, exceptions and SDC on the placed
+top, not its clocks or routing.
 
 Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
