@@ -61,6 +61,13 @@ Inputs are taken as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
 with 10 fF. Every input goes straight to a flip-flop and every output comes
 straight from one.
 
+The constraints are handed off as ``vdsp_top_<mode>_<corner>.sdc`` and
+``vdsp_lane_<mode>_<corner>.sdc``, for the functional (``func``) and the scan
+shift (``shift``) mode at SS, TT and FF, the constraints that sign-off judged.
+In each, the port delays count from the register clock pin that sign-off
+found nearest the mean clock arrival at that corner, named by
+``-reference_pin``, so the files read without sign-off's helper script.
+
 Configuration ring
 ------------------
 

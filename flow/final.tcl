@@ -8,7 +8,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 save_stage 8_final
 write_verilog $build_dir/8_final.v
 write_verilog -include_pwr_gnd $build_dir/8_final_pg.v
-write_sdc $build_dir/8_final.sdc
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_final.spef

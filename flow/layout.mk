@@ -84,8 +84,7 @@ $(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_groute.odb flow/route.tcl
 $(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.odb flow/eco.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/eco.tcl,7_eco)
 
-$(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef \
-    $(LANE_DIR)/8_final.sdc &: \
+$(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef &: \
     $(LANE_DIR)/7_eco.odb flow/final.tcl
 	$(call run_stage,$(LANE_ENV),$(LANE_DIR),flow/final.tcl,8_final)
 
@@ -135,8 +134,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb flow/route.tcl
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb flow/eco.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/eco.tcl,7_eco)
 
-$(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef \
-    $(TOP_DIR)/8_final.sdc &: \
+$(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef &: \
     $(TOP_DIR)/7_eco.odb flow/final.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_DIR),flow/final.tcl,8_final)
 
@@ -150,11 +148,32 @@ $(TOP_DIR)/vdsp_top_typical.lib $(TOP_DIR)/vdsp_top_fast.lib: $(TOP_DIR)/vdsp_to
     $(TOP_DIR)/8_final.odb flow/abstract.tcl $(TOP_SDC)
 	$(call run_stage,$(TOP_VIEW_ENV) CORNER=$*,$(TOP_DIR),flow/abstract.tcl,views_$*)
 
-# Hand-off of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.
+# hand-off constraints
+# Each mode's SDC that sign-off judges, one for each corner, with the port
+# budgets counted from the reference pin that sign-off's run on the final
+# layout chose there, so that they read without the sign-off command's
+# helper. The runs must be newer than the layout and the constraints.
+SIGNOFF_DIR ?= build/signoff
+HANDOFF_CORNERS := SS TT FF
+handoff_sdc = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(2)/vdsp_$(1)_$(mode)_$(corner).sdc))
+LANE_HANDOFF_SDC = $(call handoff_sdc,lane,$(LANE_DIR))
+TOP_HANDOFF_SDC = $(call handoff_sdc,top,$(TOP_DIR))
+
+$(LANE_HANDOFF_SDC) &: $(LANE_DIR)/8_final.def $(LANE_SDC) flow/sdc/vdsp_lane_shift.sdc signoff/vdsp_lane.toml \
+    scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --config signoff/vdsp_lane.toml --signoff $(SIGNOFF_DIR)/vdsp_lane \
+	  --layout $(LANE_DIR)/8_final.def --corners $(HANDOFF_CORNERS) --out $(LANE_DIR)
+
+$(TOP_HANDOFF_SDC) &: $(TOP_DIR)/8_final.def $(TOP_SDC) $(TOP_SHIFT_SDC) signoff/vdsp_top.toml scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --config signoff/vdsp_top.toml --signoff $(SIGNOFF_DIR)/vdsp_top \
+	  --layout $(TOP_DIR)/8_final.def --corners $(HANDOFF_CORNERS) --out $(TOP_DIR)
+
+# Hand-off of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF, and the
+# SDC of each mode and corner.
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)
 handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE_DIR)/8_final.gds $(TOP_DIR)/8_final.gds \
-  $(LANE_DIR)/8_final.sdc $(TOP_DIR)/8_final.sdc
+  $(LANE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
 
 # pictures
 # Cells are drawn only where they span a pixel or more, so each picture is drawn at four

@@ -132,8 +132,9 @@ top, not its clocks or routing.
 
 Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
-`make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
-both levels), `make checks` (our own scan shift, reset, flat timing and
+`make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, and the SDC
+of each mode and corner with the reference pins of the level's sign-off run,
+of both levels), `make checks` (our own scan shift, reset, flat timing and
 static drop checks), `make signoff-checks` (the same checks, where a miss
 that `signoff/pending` lists under the check's target name, such as
 `flat-timing-slow`, is open), `make grid-study` (the top's drop of VDD and VSS on grid variants), `make port-probe` (the top's host port paths on the router's timer, with trial flavour swaps), `make equiv-lane`, `make equiv-top`, `make sim` (the
