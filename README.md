@@ -125,21 +125,31 @@ The test command, which CI runs from a clean checkout, is
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, and the layout check: both
 levels synthesized, placed, given clock trees, routed in detail and
-repaired, the top on the lane's final views; the floorplan and banned-cell
-checks; `signoff run --only` the checks of constraints, exceptions, SDC,
-placement, macros, supplies, routing, slack, clocks and electrical limits on
-the routed lane, and of placement, macros, supplies, slack and electrical
-limits on the routed top; and the proof of each level's last netlist
-against the RTL. A miss fails CI unless `signoff/pending` lists it. The
-top's checks of constraints, exceptions, SDC, clocks and routing are not in
-CI yet: they had not finished in a CI-like run when the list was set.
+repaired, the top on the lane's final views; `signoff run --early` on each
+level's placed DEF, the top's with the lane's final views, which judges
+constraints, exceptions, SDC and taps in every mode and corner with ideal
+clocks; the floorplan and banned-cell checks; `signoff run --only` the
+checks of constraints, exceptions, SDC, placement, macros, supplies,
+routing, slack, clocks and electrical limits on the routed lane, and of
+placement, macros, supplies, slack and electrical limits on the routed top;
+and the proof of each level's last netlist against the RTL. A miss fails CI
+unless `signoff/pending` lists it (an early run's under an `early/` key).
+The top's routed checks of constraints, exceptions, SDC, clocks and routing
+are not in CI yet: they had not finished in a CI-like run when the list was
+set. Its early run judges constraints, exceptions and SDC on the placed
+top, not its clocks or routing.
 
 Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
-`make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
-both levels), `make checks` (our own scan shift, reset, flat timing and
-static drop checks), `make grid-study` (the top's drop of VDD and VSS on grid variants), `make port-probe` (the top's host port paths on the router's timer, with trial flavour swaps), `make equiv-lane`, `make equiv-top`, `make sim` (the
-bench in the simulator), `make signoff`.
+`make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, and the SDC
+of each mode and corner with the reference pins of the level's sign-off run,
+of both levels), `make checks` (our own scan shift, reset, flat timing and
+static drop checks), `make signoff-checks` (the same checks, where a miss
+that `signoff/pending` lists under the check's target name, such as
+`flat-timing-slow`, is open), `make grid-study` (the top's drop of VDD and VSS on grid variants), `make port-probe` (the top's host port paths on the router's timer, with trial flavour swaps), `make equiv-lane`, `make equiv-top`, `make sim` (the
+bench in the simulator), `make signoff` (both levels built to GDS as far as
+the build is out of date, all of it from a clean checkout, then the whole
+sign-off run of each level and `make signoff-checks`).
 
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys, KLayout with
