@@ -139,6 +139,12 @@ set crossing_max_pins 8
 set crossing_buffer BUFx4f_ASAP7_75t_R
 set crossing_foot_depth 3.0
 
+# port buffers
+# Inputs that timing repair leaves bare get this buffer again. test_mode, which
+# the functional mode holds by case analysis, is left as it is.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set constant_inputs {test_mode}
+
 # scan chains
 # Three chains on clk and one on ring_clk, from scan_in[16] to [19] to the
 # cells that drive scan_out[16] to [19]. The lanes' chains pass through the
