@@ -160,6 +160,36 @@ proc run_hook {name} {
   }
 }
 
+# Input ports whose net reaches a cell other than a buffer get a buffer of
+# their own before those loads. Clocks and the inputs that the functional mode
+# holds by case analysis are left as they are.
+proc buffer_bare_inputs {} {
+  set count 0
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $::constant_inputs} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set bare {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        lappend bare $pin
+      }
+    }
+    if {[llength $bare] > 0} {
+      insert_buffer -buffer_cell $::port_buffer_cell -load_pins $bare -buffer_name port_buffer \
+        -net_name port_buffer_net
+      puts "port buffer: [get_full_name $port] reached [llength $bare] cells directly"
+      incr count
+    }
+  }
+  puts "port buffers: $count inputs buffered again"
+}
+
 # do-not-use cells
 # The list is that of every cell that no netlist of ours may hold.
 proc read_dont_use {} {

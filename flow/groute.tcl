@@ -77,6 +77,12 @@ if {[info exists port_hold_inputs]} {
     repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup -setup_margin $route_setup_margin
   }
+
+  # A port whose only buffer was a hold buffer drives its logic directly now
+  # (host_res_ready, in the layout of this flow's first run after the reset
+  # changes, which then missed hold by 13 ps at FF), so it gets a buffer of
+  # its own again.
+  buffer_bare_inputs
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -133,30 +133,8 @@ repair_timing -setup -setup_margin $setup_margin
 # Timing repair may take an input port's buffer out and hang its logic on the
 # port's own net (res_ready, in the layout of this flow's first run after the
 # reset changes), while sign-off wants a buffer between every port and its
-# logic. Such loads get a buffer of their own again.
-set port_buffer_count 0
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] in $constant_inputs} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $port]
-  if {[llength $net] == 0} {
-    continue
-  }
-  set bare {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match BUF* $master] && ![string match HB* $master]} {
-      lappend bare $pin
-    }
-  }
-  if {[llength $bare] > 0} {
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins $bare -buffer_name port_buffer -net_name port_buffer_net
-    puts "port buffer: [get_full_name $port] reached [llength $bare] cells directly"
-    incr port_buffer_count
-  }
-}
-puts "port buffers: $port_buffer_count inputs buffered again"
+# logic.
+buffer_bare_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose
