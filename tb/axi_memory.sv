@@ -212,7 +212,10 @@ module axi_memory (
     r_transfer = rvalid && rready === 1'b1;
 
     // master protocol
-    if (checks_on && checks_before) begin
+    // AXI4 has the valids low while ARESETn is low, so a valid that was
+    // waiting before the reset may fall; the stability checks skip any edge
+    // at which aresetn is low, and nothing waits across it.
+    if (checks_on && checks_before && aresetn === 1'b1) begin
       if (aw_waiting && (awvalid !== 1'b1 || {awaddr, awlen, awsize, awburst, awcache, awprot} !== aw_before))
         report("write address dropped or changed before awready");
       if (w_waiting && (wvalid !== 1'b1 || {wdata, wstrb, wlast} !== w_before))
@@ -387,9 +390,9 @@ module axi_memory (
 
     // keep this edge for the next one
     checks_before = checks_on;
-    aw_waiting = awvalid === 1'b1 && !aw_transfer;
-    w_waiting = wvalid === 1'b1 && !w_transfer;
-    ar_waiting = arvalid === 1'b1 && !ar_transfer;
+    aw_waiting = aresetn === 1'b1 && awvalid === 1'b1 && !aw_transfer;
+    w_waiting = aresetn === 1'b1 && wvalid === 1'b1 && !w_transfer;
+    ar_waiting = aresetn === 1'b1 && arvalid === 1'b1 && !ar_transfer;
     aw_before = {awaddr, awlen, awsize, awburst, awcache, awprot};
     w_before = {wdata, wstrb, wlast};
     ar_before = {araddr, arlen, arsize, arburst, arcache, arprot};
