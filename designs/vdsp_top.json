@@ -81,6 +81,7 @@
       "+test=backpressure",
       "+test=starve",
       "+test=axi",
+      "+test=axi_reset",
       "+test=ring",
       "+test=mixed +seed=3",
       "+test=reset",

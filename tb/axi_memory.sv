@@ -6,6 +6,7 @@ module axi_memory (
   input  logic         aresetn,
   input  logic         checks_on,
   input  logic [1:0]   mode,
+  input  logic         hold,
   input  logic [6:0]   attr_expected,
   input  logic [6:0]   attr_other,
 
@@ -368,8 +369,12 @@ module axi_memory (
         end
       end
 
-      // ready
-      case (mode)
+      // ready, all held low while hold is set
+      if (hold) begin
+        awready <= 1'b0;
+        wready <= 1'b0;
+        arready <= 1'b0;
+      end else case (mode)
         MODE_PROMPT, MODE_REORDER: begin
           awready <= 1'b1;
           wready <= 1'b1;

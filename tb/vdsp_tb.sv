@@ -171,6 +171,7 @@ module vdsp_tb;
   // bench state shared by the sequences and the port processes
   logic       checks_live;
   logic [1:0] memory_mode;
+  logic       memory_hold;
   logic [6:0] attr_expected;
   logic [6:0] attr_other;
   logic       ring_random_ready;
@@ -191,6 +192,7 @@ module vdsp_tb;
     .aresetn        (rst_n),
     .checks_on      (checks_live),
     .mode           (memory_mode),
+    .hold           (memory_hold),
     .attr_expected  (attr_expected),
     .attr_other     (attr_other),
     .awvalid        (axi_awvalid),
@@ -397,7 +399,10 @@ module vdsp_tb;
       if (axi_bready !== 1'b0) fail("axi_bready not low in core reset");
       if (axi_rready !== 1'b0) fail("axi_rready not low in core reset");
     end
-    if (!rst_history[2] || !rst_history[3]) begin
+
+    // AXI4 has the valids low at every edge with ARESETn low, and the master
+    // sends nothing in the cycle after its reset.
+    if ((reset_acted && rst_n !== 1'b1) || !rst_history[2] || !rst_history[3]) begin
       if (axi_awvalid !== 1'b0) fail("axi_awvalid not low in core reset or the cycle after");
       if (axi_wvalid !== 1'b0) fail("axi_wvalid not low in core reset or the cycle after");
       if (axi_arvalid !== 1'b0) fail("axi_arvalid not low in core reset or the cycle after");
@@ -528,6 +533,16 @@ module vdsp_tb;
     checks_live <= live;
   end
 
+  // AXI valids as soon as rst_n falls, between edges
+  always @(negedge rst_n) begin
+    if (reset_acted) begin
+      #0.001;
+      if (axi_awvalid !== 1'b0) fail("axi_awvalid not low right after rst_n fell");
+      if (axi_wvalid !== 1'b0) fail("axi_wvalid not low right after rst_n fell");
+      if (axi_arvalid !== 1'b0) fail("axi_arvalid not low right after rst_n fell");
+    end
+  end
+
   // watchdog
   always @(posedge clk) begin
     if (cycle >= watchdog_cycles) begin
@@ -537,10 +552,14 @@ module vdsp_tb;
     end
   end
 
-  // resets, applied at a random point of the clk cycle
+  // resets, applied at a random point of the clk cycle or at a given one
   task automatic core_reset(input real length_ns);
+    core_reset_at(real'(plan_draw() % 90 + 5) / 100.0, length_ns);
+  endtask
+
+  task automatic core_reset_at(input real fraction, input real length_ns);
     @(posedge clk);
-    #(period_ns * real'(plan_draw() % 90 + 5) / 100.0);
+    #(period_ns * fraction);
     driving = 1'b0;
     rst_n = 1'b0;
     core_resets++;
@@ -571,6 +590,11 @@ module vdsp_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
   endtask
+
+  // The minimum length of rst_n is three ring_clk periods and four clk periods.
+  function automatic real core_reset_min_ns();
+    return 3.0 * RING_PERIOD_NS + 4.0 * period_ns;
+  endfunction
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1246,6 +1270,50 @@ module vdsp_tb;
     run_own_program(20000);
   endtask
 
+  // A store and then a load that the memory holds back, with rst_n falling at
+  // several points between two edges while their valids are high. The port
+  // checks want the valids low right after the fall and at every edge of the
+  // reset, and the memory must be left as it was.
+  task automatic run_axi_reset();
+    real fractions [8];
+    int start;
+    fractions = '{0.01, 0.13, 0.27, 0.4, 0.55, 0.68, 0.84, 0.99};
+    memory_mode = MODE_RANDOM;
+    begin_program("store data");
+    model_index(5'd4, 5'd0, 8'h5c);
+    model_fence(64'h0a1e_0001);
+    run_own_program(20000);
+
+    foreach (fractions[i]) begin
+      for (int store = 1; store >= 0; store--) begin
+        memory_hold = 1'b1;
+        begin_program(store ? "held store" : "held load");
+        if (store)
+          add_insn(encode(OP_STORE, 5'd0, 5'd4, 5'd0, 12'd0), 64'h04000);
+        else
+          add_insn(encode(OP_LOAD, 5'd9, 5'd0, 5'd0, 12'd0), 64'h04400);
+        start_program();
+        start = cycle;
+        while (store ? !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1) : axi_arvalid !== 1'b1) begin
+          @(posedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("%s: no valid to hold", case_name));
+            finish_bench();
+          end
+        end
+        wait_cycles(1 + int'(plan_draw() % 6));
+        core_reset_at(fractions[i], core_reset_min_ns());
+        memory_hold = 1'b0;
+        wait_cycles(8);
+        compare_memory();
+      end
+    end
+    $display("axi: %0d core resets with a write or a read held at the bus", 2 * fractions.size());
+
+    build_short_program("after held bursts", 6'd12, 40'h04800);
+    run_own_program(20000);
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     logic [47:0] reply;
@@ -1565,6 +1633,7 @@ module vdsp_tb;
     chatter_idle = 1'b1;
     checks_live = 1'b0;
     memory_mode = MODE_PROMPT;
+    memory_hold = 1'b0;
     attr_expected = ATTR_RESET;
     attr_other = ATTR_RESET;
     ring_random_ready = 1'b0;
@@ -1625,6 +1694,7 @@ module vdsp_tb;
       "backpressure": run_backpressure();
       "starve": run_starve();
       "axi": run_axi();
+      "axi_reset": run_axi_reset();
       "ring": run_ring();
       "reset": run_reset();
       "mixed": run_mixed();
