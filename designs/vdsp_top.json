@@ -83,6 +83,7 @@
       "+test=axi",
       "+test=axi_reset",
       "+test=ring",
+      "+test=reset_ready",
       "+test=mixed +seed=3",
       "+test=reset",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7"

@@ -108,7 +108,9 @@ module ring_agent (
     out_transfer = ring_out_valid === 1'b1 && ring_out_ready;
     local_frame = ring_in_data[47] == 1'b0 && ring_in_data[45:40] == 6'd0;
 
-    // the node is cleared while its reset acts
+    // the node is cleared while its reset acts, and takes nothing from rA+2 to rR+2
+    if (ring_acted && (!ring_reset_history[1] || !ring_reset_history[2]) && ring_in_ready !== 1'b0)
+      report("ring_in_ready not low in ring reset");
     if (!ring_reset_history[2]) begin
       ring_acted = 1'b1;
       in_node = 0;

@@ -306,6 +306,7 @@ module vdsp_tb;
   logic [63:0] plan_state;
   int          core_resets;
   realtime     core_reset_time;
+  logic [3:0]  readies_before;
 
   // bench model of the few operations that the bench's own programs use
   logic [7:0]  window_model [0:63][0:255];
@@ -386,6 +387,14 @@ module vdsp_tb;
     live = reset_acted && rst_n === 1'b1 && &rst_history[5:0];
 
     // ports while the core is in reset
+    // The readies are low from edge A+2, where the reset first acts, to edge
+    // R+2, so that no port takes a transfer that the reset would lose.
+    if (reset_acted && (!rst_history[1] || !rst_history[2])) begin
+      if (host_op_ready !== 1'b0) fail("host_op_ready not low in core reset");
+      if (fill_ready !== 1'b0) fail("fill_ready not low in core reset");
+      if (axi_bready !== 1'b0) fail("axi_bready not low in core reset");
+      if (axi_rready !== 1'b0) fail("axi_rready not low in core reset");
+    end
     if (!rst_history[2]) begin
       reset_acted = 1'b1;
       accepted_since_reset = 0;
@@ -559,6 +568,7 @@ module vdsp_tb;
 
   task automatic core_reset_at(input real fraction, input real length_ns);
     @(posedge clk);
+    readies_before = {host_op_ready === 1'b1, fill_ready === 1'b1, axi_rready === 1'b1, axi_bready === 1'b1};
     #(period_ns * fraction);
     driving = 1'b0;
     rst_n = 1'b0;
@@ -571,8 +581,12 @@ module vdsp_tb;
   endtask
 
   task automatic ring_reset(input real length_ns);
+    ring_reset_at(real'(plan_draw() % 90 + 5) / 100.0, length_ns);
+  endtask
+
+  task automatic ring_reset_at(input real fraction, input real length_ns);
     @(posedge ring_clk);
-    #(RING_PERIOD_NS * real'(plan_draw() % 90 + 5) / 100.0);
+    #(RING_PERIOD_NS * fraction);
     ring_rst_n = 1'b0;
     #(length_ns);
     ring_rst_n = 1'b1;
@@ -1314,6 +1328,103 @@ module vdsp_tb;
     run_own_program(20000);
   endtask
 
+  // From the edge after rst_n rose (R) an idle core must hold host_op_ready
+  // and fill_ready low at R+2 and raise them for R+3.
+  task automatic check_ready_rise(input string what);
+    wait_cycles(3);
+    if (host_op_ready !== 1'b0 || fill_ready !== 1'b0)
+      fail($sformatf("%s: host_op_ready %b, fill_ready %b at edge R+2", what, host_op_ready, fill_ready));
+    wait_cycles(1);
+    if (host_op_ready !== 1'b1 || fill_ready !== 1'b1)
+      fail($sformatf("%s: host_op_ready %b, fill_ready %b at edge R+3", what, host_op_ready, fill_ready));
+  endtask
+
+  // Core resets at sixteen points between two edges, each once from an idle
+  // machine and once in traffic of one of four kinds, and ring resets at
+  // eight points of the ring cycle, idle and with frames passing. The port
+  // checks want the readies low from edge A+2 (ring edge rA+2) on.
+  task automatic run_reset_ready();
+    string kinds [4];
+    int high [4];
+    int release_cycle;
+    int start;
+    kinds = '{"instructions and fills", "results held", "read burst open", "write response due"};
+    high = '{0, 0, 0, 0};
+    for (int i = 0; i < 16; i++) begin
+      real fraction;
+      int kind;
+      fraction = 0.01 + 0.98 * real'(i) / 15.0;
+      kind = i % 4;
+
+      // idle
+      core_reset_at(fraction, core_reset_min_ns());
+      for (int r = 0; r < 4; r++)
+        high[r] += readies_before[3 - r];
+      check_ready_rise("idle reset");
+      wait_cycles(4);
+
+      // in traffic
+      gaps = kind == 0;
+      memory_mode = kind == 2 ? MODE_SLOW : kind == 3 ? MODE_REORDER : MODE_RANDOM;
+      load_case(kind == 0 ? "random_1" : kind == 1 ? "backpressure" : "axi_order");
+      if (kind == 1)
+        hold_ready = 100000;
+      start_program();
+      start = cycle;
+      wait_cycles(40 + int'(plan_draw() % 200));
+      while ((kind == 2 && axi_rready !== 1'b1) || (kind == 3 && axi_bready !== 1'b1)
+             || (kind == 1 && host_op_ready !== 1'b0)) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("reset_ready: no %s to reset in", kinds[kind]));
+          finish_bench();
+        end
+      end
+      core_reset_at(fraction, core_reset_min_ns());
+      hold_ready = 0;
+      for (int r = 0; r < 4; r++)
+        high[r] += readies_before[3 - r];
+      check_ready_rise({"reset with ", kinds[kind]});
+      wait_cycles(4);
+    end
+    $display("reset_ready: 32 core resets; at the edge before the fall host_op_ready was high in %0d, fill_ready in %0d, axi_rready in %0d, axi_bready in %0d",
+             high[0], high[1], high[2], high[3]);
+    foreach (high[r])
+      if (high[r] == 0)
+        fail("reset_ready: a ready was never high before a reset");
+
+    // the first instruction and fill are taken at R+3
+    memory_mode = MODE_RANDOM;
+    gaps = 1'b0;
+    core_reset_at(0.5, core_reset_min_ns());
+    release_cycle = cycle;
+    together = 1'b1;
+    build_short_program("first cycle after reset", 6'd20, 40'h06000);
+    run_own_program(20000);
+    together = 1'b0;
+    if (first_accept_cycle - release_cycle != 4)
+      fail($sformatf("reset_ready: first instruction taken at edge R+%0d, expected R+3",
+                     first_accept_cycle - release_cycle - 1));
+
+    // ring resets, idle and with frames for other nodes under way
+    for (int i = 0; i < 16; i++) begin
+      int taken;
+      if (i % 2 == 1) begin
+        taken = ring_sent;
+        for (int f = 0; f < 4; f++)
+          ring.post(frame(KIND_WRITE, 3, REG_STATUS, plan_draw()));
+        wait (ring_sent != taken);
+      end
+      ring_reset_at(0.01 + 0.98 * real'(i / 2) / 7.0, RESET_MIN_NS);
+      while (ring.waiting() > 0)
+        @(posedge ring_clk);
+      repeat (24) @(posedge ring_clk);
+      ring.forget();
+      ring_check(REG_ID, ID_VALUE, "ID after a ring reset");
+    end
+    $display("reset_ready: 16 ring resets");
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     logic [47:0] reply;
@@ -1696,6 +1807,7 @@ module vdsp_tb;
       "axi": run_axi();
       "axi_reset": run_axi_reset();
       "ring": run_ring();
+      "reset_ready": run_reset_ready();
       "reset": run_reset();
       "mixed": run_mixed();
       "case": run_named();
