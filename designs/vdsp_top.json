@@ -84,6 +84,7 @@
       "+test=axi_reset",
       "+test=ring",
       "+test=reset_ready",
+      "+test=retain",
       "+test=mixed +seed=3",
       "+test=reset",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7"

@@ -124,6 +124,10 @@ module axi_memory (
     for (int i = 0; i < LINES; i++) expected[i] = memory[i];
   endfunction
 
+  function automatic void set_line(input int line, input logic [511:0] value);
+    memory[line] = value;
+  endfunction
+
   function automatic void set_expected(input int line, input logic [511:0] value);
     expected[line] = value;
   endfunction

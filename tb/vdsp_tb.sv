@@ -20,6 +20,8 @@ module vdsp_tb;
   // opcodes
   localparam logic [4:0] OP_ALU_VV = 5'h01;
   localparam logic [4:0] OP_ALU_VS = 5'h02;
+  localparam logic [4:0] OP_MAC_VV = 5'h03;
+  localparam logic [4:0] OP_READOUT = 5'h05;
   localparam logic [4:0] OP_SAD = 5'h06;
   localparam logic [4:0] OP_SHUFFLE = 5'h07;
   localparam logic [4:0] OP_WINDOW_LOAD = 5'h09;
@@ -311,6 +313,7 @@ module vdsp_tb;
   // bench model of the few operations that the bench's own programs use
   logic [7:0]  window_model [0:63][0:255];
   logic [7:0]  register_model [0:31][0:1023];
+  logic [23:0] accumulator_model [0:1023];
 
   function automatic logic [31:0] port_draw();
     port_state = port_state ^ (port_state << 13);
@@ -753,6 +756,32 @@ module vdsp_tb;
     add_insn(encode(OP_ALU_VV, vd, vs1, vs2, 12'd0), 64'd0);
     for (int n = 0; n < 1024; n++)
       register_model[vd][n] = register_model[vs1][n] + register_model[vs2][n];
+  endfunction
+
+  function automatic void model_mac(input logic [4:0] vs1, input logic [4:0] vs2, input logic [11:0] func);
+    add_insn(encode(OP_MAC_VV, 5'd0, vs1, vs2, func), 64'd0);
+    for (int n = 0; n < 1024; n++) begin
+      logic signed [9:0] a;
+      logic signed [9:0] b;
+      a = func[1] ? 10'(signed'(register_model[vs1][n])) : 10'(register_model[vs1][n]);
+      b = func[2] ? 10'(signed'(register_model[vs2][n])) : 10'(register_model[vs2][n]);
+      accumulator_model[n] = (func[0] ? accumulator_model[n] : 24'd0) + 24'(a * b);
+    end
+  endfunction
+
+  function automatic void model_readout(input logic [4:0] vd, input logic [11:0] func);
+    add_insn(encode(OP_READOUT, vd, 5'd0, 5'd0, func), 64'd0);
+    for (int n = 0; n < 1024; n++) begin
+      logic signed [25:0] value;
+      value = 26'(signed'(accumulator_model[n]));
+      if (func[5] && func[4:0] != 0)
+        value += 26'(1) << (func[4:0] - 1);
+      value = value >>> func[4:0];
+      if (func[6])
+        register_model[vd][n] = value > 127 ? 8'h7f : value < -128 ? 8'h80 : 8'(value);
+      else
+        register_model[vd][n] = value > 255 ? 8'hff : value < 0 ? 8'h00 : 8'(value);
+    end
   endfunction
 
   function automatic void model_shuffle(input logic [4:0] vd, input logic [4:0] vs1, input logic [4:0] vs2);
@@ -1322,7 +1351,7 @@ module vdsp_tb;
         compare_memory();
       end
     end
-    $display("axi: %0d core resets with a write or a read held at the bus", 2 * fractions.size());
+    $display("axi: %0d core resets with a write or a read held at the bus", 2 * $size(fractions));
 
     build_short_program("after held bursts", 6'd12, 40'h04800);
     run_own_program(20000);
@@ -1423,6 +1452,49 @@ module vdsp_tb;
       ring_check(REG_ID, ID_VALUE, "ID after a ring reset");
     end
     $display("reset_ready: 16 ring resets");
+  endtask
+
+  // Vector registers, accumulators and the window keep their contents through
+  // a core reset of an idle machine. The sums are built before the reset and
+  // read out from the first edge that takes an instruction, R+3.
+  task automatic run_retain();
+    int release_cycle;
+    logic [511:0] ones;
+    logic [511:0] ramp;
+    memory_mode = MODE_RANDOM;
+    for (int beat = 0; beat < 16; beat++) begin
+      for (int n = 0; n < 64; n++) begin
+        ones[8 * n +: 8] = 8'h01;
+        ramp[8 * n +: 8] = 8'((64 * beat + n) % 128 + (64 * beat + n) / 128);
+      end
+      memory.set_line(int'(40'h0a000 >> 6) + beat, ones);
+      memory.set_line(int'(40'h0a400 >> 6) + beat, ramp);
+    end
+    begin_program("sums before a core reset");
+    model_load(5'd0, 40'h0a000);
+    model_load(5'd1, 40'h0a400);
+    for (int r = 0; r < 8; r++)
+      add_fill(0, 6'(30 + r), 1'b0, random_row());
+    model_mac(5'd0, 5'd1, 12'd0);
+    model_fence(64'h4e7a_0001);
+    run_own_program(20000);
+
+    for (int reset = 0; reset < 2; reset++) begin
+      wait_cycles(20);
+      core_reset_at(reset == 0 ? 0.3 : 0.85, reset == 0 ? core_reset_min_ns() : 50.0);
+      release_cycle = cycle;
+      begin_program($sformatf("contents after core reset %0d", reset + 1));
+      model_readout(5'd5, 12'd0);
+      model_store(5'd5, 40'h0b000);
+      model_store(5'd0, 40'h0b400);
+      model_store(5'd1, 40'h0b800);
+      model_window_load(5'd6, 6'd30, 7'd0);
+      model_store(5'd6, 40'h0bc00);
+      model_fence(64'(reset) + 64'h4e7a_0002);
+      run_own_program(20000);
+      if (first_accept_cycle - release_cycle != 4)
+        fail($sformatf("retain: READOUT taken at edge R+%0d, expected R+3", first_accept_cycle - release_cycle - 1));
+    end
   endtask
 
   task automatic run_ring();
@@ -1807,6 +1879,7 @@ module vdsp_tb;
       "axi": run_axi();
       "axi_reset": run_axi_reset();
       "ring": run_ring();
+      "retain": run_retain();
       "reset_ready": run_reset_ready();
       "reset": run_reset();
       "mixed": run_mixed();
