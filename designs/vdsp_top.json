@@ -83,6 +83,7 @@
       "+test=axi",
       "+test=axi_reset",
       "+test=ring",
+      "+test=ring_refuse",
       "+test=reset_ready",
       "+test=retain",
       "+test=mixed +seed=3",

@@ -24,6 +24,7 @@ module ring_agent (
   logic [47:0] incoming [$];
   realtime     incoming_time [$];
   realtime     offer_time;
+  realtime     last_taken;
   int          cycle;
   int          in_node;
   int          stall;
@@ -96,6 +97,7 @@ module ring_agent (
     out_waiting = 1'b0;
     out_before = '0;
     offer_time = 0;
+    last_taken = 0;
   end
 
   always @(posedge ring_clk) begin
@@ -156,6 +158,7 @@ module ring_agent (
 
     // previous node side
     if (in_transfer) begin
+      last_taken = $realtime;
       void'(outgoing.pop_front());
       sent++;
       in_node++;

@@ -610,6 +610,9 @@ module vdsp_tb;
 
   // The minimum length of rst_n is three ring_clk periods and four clk periods.
   function automatic real core_reset_min_ns();
+    real length;
+    if ($value$plusargs("core_reset_ns=%f", length))
+      return length;
     return 3.0 * RING_PERIOD_NS + 4.0 * period_ns;
   endfunction
 
@@ -1497,6 +1500,139 @@ module vdsp_tb;
     end
   endtask
 
+  function automatic string ring_edge_name(input int offset);
+    return offset < 0 ? $sformatf("cA-%0d", -offset) : $sformatf("cA+%0d", offset);
+  endfunction
+
+  // One write of AXI_ATTR against a core reset: rst_n falls lead_ns before
+  // ring edge cA and stays low for length_ns, and the write is offered just
+  // after ring edge cA + offset. A refused write leaves AXI_ATTR at its reset
+  // value. A reply carries the written value, which stays if the node took
+  // the frame after rst_n fell, since the core can only have carried it out
+  // after its reset; otherwise the reset cleared it. The next burst must
+  // carry what AXI_ATTR reads.
+  task automatic refuse_trial(input real lead_ns, input int offset, input real length_ns, input logic [6:0] attr,
+                              output byte outcome);
+    realtime start;
+    realtime fall;
+    realtime taken;
+    logic [47:0] reply;
+    logic [6:0] expected;
+    @(posedge ring_clk);
+    start = $realtime;
+    fork
+      begin
+        #(8.0 * RING_PERIOD_NS - lead_ns);
+        driving = 1'b0;
+        rst_n = 1'b0;
+        core_resets++;
+        core_reset_time = $realtime;
+        attr_expected = ATTR_RESET;
+        attr_other = ATTR_RESET;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(real'(7 + offset) * RING_PERIOD_NS + 1.0);
+        ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'(attr)));
+      end
+    join
+    fall = core_reset_time;
+    ring_next(reply, "write against a core reset");
+    taken = ring.last_taken;
+    if (reply === frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'(attr))) begin
+      outcome = "w";
+      expected = taken > fall ? attr : ATTR_RESET;
+    end else if (reply[47:32] === {KIND_REFUSED, 6'd0, REG_AXI_ATTR}) begin
+      outcome = "r";
+      expected = ATTR_RESET;
+    end else begin
+      outcome = "x";
+      expected = ATTR_RESET;
+      fail($sformatf("ring_refuse: write offered at %s, rst_n %0.1f ns before cA, gave %h", ring_edge_name(offset),
+                     lead_ns, reply));
+    end
+    ring_read(REG_AXI_ATTR, reply[31:0]);
+    if (reply[31:0] !== 32'(expected)) begin
+      fail($sformatf("ring_refuse: clk %0.4f ns: AXI_ATTR is %h after a write of %h offered at %s with rst_n %0.1f ns before cA for %0.2f ns, answered %s, taken %0.2f ns after rst_n fell; expected %h",
+                     period_ns, reply[31:0], attr, ring_edge_name(offset), lead_ns, length_ns, outcome == "r" ? "refused" : "by a reply",
+                     taken - fall, expected));
+      expected = reply[6:0];
+    end
+
+    // the next burst carries the attributes read back
+    attr_expected = expected;
+    attr_other = expected;
+    begin_program("burst after a write against a core reset");
+    model_load(5'd9, 40'h0c000);
+    model_fence(64'h4e7a_0100);
+    run_own_program(20000);
+  endtask
+
+  // Writes of AXI_ATTR swept over the ring cycles around a core reset of the
+  // minimum length, at the given clk period and at about 300 MHz, with rst_n
+  // falling at sixteen points before the ring edge. Then a frame for the node
+  // that comes during a longer reset must wait for its end while a frame for
+  // another node passes.
+  task automatic run_ring_refuse();
+    real leads [16];
+    real periods [2];
+    logic [47:0] reply;
+    int trial;
+    leads = '{0.2, 0.5, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 2.5, 4.0, 6.0, 8.5, 9.5, 9.9};
+    periods = '{period_ns, 10.0 / 3.0};
+    ring_random_ready = 1'b0;
+    ring_random_gaps = 1'b0;
+    memory_mode = MODE_PROMPT;
+    trial = 0;
+    repeat (10) @(posedge ring_clk);
+    foreach (periods[p]) begin
+      int refused;
+      int replied;
+      period_ns = periods[p];
+      wait_cycles(4);
+      refused = 0;
+      replied = 0;
+      foreach (leads[l]) begin
+        string outcomes;
+        outcomes = "";
+        for (int offset = -7; offset <= 6; offset++) begin
+          byte outcome;
+          refuse_trial(leads[l], offset, core_reset_min_ns(), 7'h40 | 7'(trial % 64), outcome);
+          outcomes = {outcomes, string'(outcome)};
+          refused += outcome == "r";
+          replied += outcome == "w";
+          trial++;
+        end
+        $display("ring_refuse: clk %0.4f ns, rst_n low %0.2f ns from %0.1f ns before cA, offers cA-7 to cA+6: %s",
+                 period_ns, core_reset_min_ns(), leads[l], outcomes);
+      end
+      $display("ring_refuse: clk %0.4f ns: %0d writes refused and %0d answered", period_ns, refused, replied);
+      if (refused == 0 || replied == 0)
+        fail("ring_refuse: the sweep did not give both answers");
+
+      // a frame for the node waits for the core reset, one for another node passes
+      fork
+        core_reset(100.0);
+      join_none
+      #(5.0 * RING_PERIOD_NS);
+      ring_expect(frame(KIND_READ, 2, REG_STATUS, 32'h77), frame(KIND_READ, 1, REG_STATUS, 32'h77),
+                  "read for another node in core reset");
+      if (rst_n !== 1'b0)
+        fail("ring_refuse: a frame for another node waited for the end of the core reset");
+      ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'h2a));
+      wait (rst_n === 1'b1);
+      ring_next(reply, "write held back in core reset");
+      if (ring.last_taken < core_reset_time + 100.0)
+        fail("ring_refuse: a write for this node was taken while rst_n was low");
+      if (reply !== frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'h2a))
+        fail($sformatf("ring_refuse: write held back in core reset gave %h", reply));
+      attr_expected = 7'h2a;
+      attr_other = 7'h2a;
+      ring_check(REG_AXI_ATTR, 32'h2a, "AXI_ATTR written after core reset");
+    end
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     logic [47:0] reply;
@@ -1879,6 +2015,7 @@ module vdsp_tb;
       "axi": run_axi();
       "axi_reset": run_axi_reset();
       "ring": run_ring();
+      "ring_refuse": run_ring_refuse();
       "retain": run_retain();
       "reset_ready": run_reset_ready();
       "reset": run_reset();
