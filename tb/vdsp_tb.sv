@@ -11,7 +11,7 @@ module vdsp_tb;
   localparam int LINES = 2048;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam real RING_PERIOD_NS = 10.0;
-  localparam real RESET_MIN_NS = 30.0;
+  localparam real RING_RESET_MIN_NS = 30.0;
 
   // A reply offered this long after rst_n fell comes after the node's
   // two-stage copy of the core reset and the core's own synchronizer.
@@ -595,7 +595,7 @@ module vdsp_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  task automatic both_resets(input real length_ns);
+  task automatic both_resets(input real core_length_ns, input real ring_length_ns);
     #(real'(plan_draw() % 1000) / 100.0);
     driving = 1'b0;
     rst_n = 1'b0;
@@ -603,9 +603,10 @@ module vdsp_tb;
     core_resets++;
     attr_expected = ATTR_RESET;
     attr_other = ATTR_RESET;
-    #(length_ns);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    fork
+      #(core_length_ns) rst_n = 1'b1;
+      #(ring_length_ns) ring_rst_n = 1'b1;
+    join
   endtask
 
   // The minimum length of rst_n is three ring_clk periods and four clk periods.
@@ -1290,7 +1291,7 @@ module vdsp_tb;
       end
     end
     $display("axi: core reset after write beat %0d at cycle %0d", write_beat, cycle);
-    core_reset(RESET_MIN_NS + 20.0);
+    core_reset(core_reset_min_ns() + 20.0);
     load_case("axi_order");
     start_program();
     start = cycle;
@@ -1302,7 +1303,7 @@ module vdsp_tb;
       end
     end
     $display("axi: core reset after read beat %0d at cycle %0d", read_beat, cycle);
-    core_reset(RESET_MIN_NS);
+    core_reset(core_reset_min_ns());
 
     // the first instruction goes out in the first cycle after the release
     memory_mode = MODE_RANDOM;
@@ -1447,7 +1448,7 @@ module vdsp_tb;
           ring.post(frame(KIND_WRITE, 3, REG_STATUS, plan_draw()));
         wait (ring_sent != taken);
       end
-      ring_reset_at(0.01 + 0.98 * real'(i / 2) / 7.0, RESET_MIN_NS);
+      ring_reset_at(0.01 + 0.98 * real'(i / 2) / 7.0, RING_RESET_MIN_NS);
       while (ring.waiting() > 0)
         @(posedge ring_clk);
       repeat (24) @(posedge ring_clk);
@@ -1729,7 +1730,7 @@ module vdsp_tb;
     ring_check(REG_ISSUED, 32'd0, "ISSUED after core reset");
 
     // a write offered in the first ring cycle after the core reset
-    core_reset(RESET_MIN_NS + 10.0);
+    core_reset(core_reset_min_ns() + 10.0);
     attr_other = 7'h31;
     ring_write(REG_AXI_ATTR, 32'h31, 32'h31, "write in the first ring cycle after core reset");
     attr_expected = 7'h31;
@@ -1755,7 +1756,7 @@ module vdsp_tb;
       ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'(attr)));
       wait (ring_sent != taken);
       #(real'(step) * 3.7);
-      core_reset(RESET_MIN_NS);
+      core_reset(core_reset_min_ns());
       while (ring.pending() == 0 && $realtime < core_reset_time + 1000.0)
         @(posedge ring_clk);
       offered = ring.pending() > 0 ? ring.offered() : $realtime;
@@ -1798,7 +1799,7 @@ module vdsp_tb;
       // was taken, while the request to the core is still rising.
       #(1.0 + real'(step) * 6.3);
       ring_rst_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(RING_RESET_MIN_NS);
       ring_rst_n = 1'b1;
 
       // The frame is lost without a reply, so the node must stay silent
@@ -1837,7 +1838,7 @@ module vdsp_tb;
     start_program();
     wait_cycles(300);
     stop_chatter();
-    ring_reset(RESET_MIN_NS);
+    ring_reset(RING_RESET_MIN_NS);
     start_chatter();
     finish_program(100000);
     stop_chatter();
@@ -1847,7 +1848,7 @@ module vdsp_tb;
     start_program();
     wait_cycles(250);
     start_chatter();
-    core_reset(RESET_MIN_NS);
+    core_reset(core_reset_min_ns());
     release_cycle = cycle;
     together = 1'b1;
     run_case("reset_tail", 20000);
@@ -1860,7 +1861,7 @@ module vdsp_tb;
     load_case("hazards");
     start_program();
     wait_cycles(180);
-    core_reset(RESET_MIN_NS + 4.0);
+    core_reset(core_reset_min_ns() + 4.0);
     together = 1'b1;
     build_short_program("first cycle after reset", 6'd40, 40'h08000);
     run_own_program(20000);
@@ -1870,7 +1871,7 @@ module vdsp_tb;
     load_case("hazards");
     start_program();
     wait_cycles(400);
-    both_resets(RESET_MIN_NS);
+    both_resets(core_reset_min_ns(), RING_RESET_MIN_NS);
     memory_mode = MODE_PROMPT;
     run_case("hazards", 100000);
     ring_check(REG_ID, ID_VALUE, "ID after both resets");
@@ -1993,8 +1994,9 @@ module vdsp_tb;
     $display("test %s, seed %0d, clk period %0.4f ns, ring_clk period %0.1f ns", test, seed, period_ns,
              RING_PERIOD_NS);
 
-    // both resets from the start
-    #(test == "reset" ? RESET_MIN_NS : 50.0);
+    // both resets from the start, once the clock process has read +period_ns
+    wait (period_ns > 0.0);
+    #(test == "reset" ? core_reset_min_ns() : 50.0);
     memory.set_seed(64'h3c6e_f372_fe94_f82b ^ 64'(seed));
     ring.set_seed(64'ha54f_f53a_5f1d_36f1 ^ 64'(seed));
 
