@@ -81,11 +81,7 @@
       "+test=backpressure",
       "+test=starve",
       "+test=axi",
-      "+test=axi_reset",
       "+test=ring",
-      "+test=ring_refuse",
-      "+test=reset_ready",
-      "+test=retain",
       "+test=mixed +seed=3",
       "+test=reset",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7"

@@ -2014,13 +2014,23 @@ module vdsp_tb;
       "hazards": run_hazards();
       "backpressure": run_backpressure();
       "starve": run_starve();
-      "axi": run_axi();
+      "axi": begin
+        run_axi();
+        run_axi_reset();
+      end
       "axi_reset": run_axi_reset();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        run_ring_refuse();
+      end
       "ring_refuse": run_ring_refuse();
       "retain": run_retain();
       "reset_ready": run_reset_ready();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_ready();
+        run_retain();
+      end
       "mixed": run_mixed();
       "case": run_named();
       default: fail($sformatf("unknown test %s", test));
