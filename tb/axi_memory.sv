@@ -6,6 +6,7 @@ module axi_memory (
   input  logic         aresetn,
   input  logic         checks_on,
   input  logic [1:0]   mode,
+  input  logic         hold,
   input  logic [6:0]   attr_expected,
   input  logic [6:0]   attr_other,
 
@@ -123,6 +124,10 @@ module axi_memory (
     for (int i = 0; i < LINES; i++) expected[i] = memory[i];
   endfunction
 
+  function automatic void set_line(input int line, input logic [511:0] value);
+    memory[line] = value;
+  endfunction
+
   function automatic void set_expected(input int line, input logic [511:0] value);
     expected[line] = value;
   endfunction
@@ -212,7 +217,10 @@ module axi_memory (
     r_transfer = rvalid && rready === 1'b1;
 
     // master protocol
-    if (checks_on && checks_before) begin
+    // AXI4 has the valids low while ARESETn is low, so a valid that was
+    // waiting before the reset may fall; the stability checks skip any edge
+    // at which aresetn is low, and nothing waits across it.
+    if (checks_on && checks_before && aresetn === 1'b1) begin
       if (aw_waiting && (awvalid !== 1'b1 || {awaddr, awlen, awsize, awburst, awcache, awprot} !== aw_before))
         report("write address dropped or changed before awready");
       if (w_waiting && (wvalid !== 1'b1 || {wdata, wstrb, wlast} !== w_before))
@@ -365,8 +373,12 @@ module axi_memory (
         end
       end
 
-      // ready
-      case (mode)
+      // ready, all held low while hold is set
+      if (hold) begin
+        awready <= 1'b0;
+        wready <= 1'b0;
+        arready <= 1'b0;
+      end else case (mode)
         MODE_PROMPT, MODE_REORDER: begin
           awready <= 1'b1;
           wready <= 1'b1;
@@ -387,9 +399,9 @@ module axi_memory (
 
     // keep this edge for the next one
     checks_before = checks_on;
-    aw_waiting = awvalid === 1'b1 && !aw_transfer;
-    w_waiting = wvalid === 1'b1 && !w_transfer;
-    ar_waiting = arvalid === 1'b1 && !ar_transfer;
+    aw_waiting = aresetn === 1'b1 && awvalid === 1'b1 && !aw_transfer;
+    w_waiting = aresetn === 1'b1 && wvalid === 1'b1 && !w_transfer;
+    ar_waiting = aresetn === 1'b1 && arvalid === 1'b1 && !ar_transfer;
     aw_before = {awaddr, awlen, awsize, awburst, awcache, awprot};
     w_before = {wdata, wstrb, wlast};
     ar_before = {araddr, arlen, arsize, arburst, arcache, arprot};

@@ -11,7 +11,7 @@ module vdsp_tb;
   localparam int LINES = 2048;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam real RING_PERIOD_NS = 10.0;
-  localparam real RESET_MIN_NS = 30.0;
+  localparam real RING_RESET_MIN_NS = 30.0;
 
   // A reply offered this long after rst_n fell comes after the node's
   // two-stage copy of the core reset and the core's own synchronizer.
@@ -20,6 +20,8 @@ module vdsp_tb;
   // opcodes
   localparam logic [4:0] OP_ALU_VV = 5'h01;
   localparam logic [4:0] OP_ALU_VS = 5'h02;
+  localparam logic [4:0] OP_MAC_VV = 5'h03;
+  localparam logic [4:0] OP_READOUT = 5'h05;
   localparam logic [4:0] OP_SAD = 5'h06;
   localparam logic [4:0] OP_SHUFFLE = 5'h07;
   localparam logic [4:0] OP_WINDOW_LOAD = 5'h09;
@@ -171,6 +173,7 @@ module vdsp_tb;
   // bench state shared by the sequences and the port processes
   logic       checks_live;
   logic [1:0] memory_mode;
+  logic       memory_hold;
   logic [6:0] attr_expected;
   logic [6:0] attr_other;
   logic       ring_random_ready;
@@ -191,6 +194,7 @@ module vdsp_tb;
     .aresetn        (rst_n),
     .checks_on      (checks_live),
     .mode           (memory_mode),
+    .hold           (memory_hold),
     .attr_expected  (attr_expected),
     .attr_other     (attr_other),
     .awvalid        (axi_awvalid),
@@ -304,10 +308,12 @@ module vdsp_tb;
   logic [63:0] plan_state;
   int          core_resets;
   realtime     core_reset_time;
+  logic [3:0]  readies_before;
 
   // bench model of the few operations that the bench's own programs use
   logic [7:0]  window_model [0:63][0:255];
   logic [7:0]  register_model [0:31][0:1023];
+  logic [23:0] accumulator_model [0:1023];
 
   function automatic logic [31:0] port_draw();
     port_state = port_state ^ (port_state << 13);
@@ -384,6 +390,14 @@ module vdsp_tb;
     live = reset_acted && rst_n === 1'b1 && &rst_history[5:0];
 
     // ports while the core is in reset
+    // The readies are low from edge A+2, where the reset first acts, to edge
+    // R+2, so that no port takes a transfer that the reset would lose.
+    if (reset_acted && (!rst_history[1] || !rst_history[2])) begin
+      if (host_op_ready !== 1'b0) fail("host_op_ready not low in core reset");
+      if (fill_ready !== 1'b0) fail("fill_ready not low in core reset");
+      if (axi_bready !== 1'b0) fail("axi_bready not low in core reset");
+      if (axi_rready !== 1'b0) fail("axi_rready not low in core reset");
+    end
     if (!rst_history[2]) begin
       reset_acted = 1'b1;
       accepted_since_reset = 0;
@@ -397,7 +411,10 @@ module vdsp_tb;
       if (axi_bready !== 1'b0) fail("axi_bready not low in core reset");
       if (axi_rready !== 1'b0) fail("axi_rready not low in core reset");
     end
-    if (!rst_history[2] || !rst_history[3]) begin
+
+    // AXI4 has the valids low at every edge with ARESETn low, and the master
+    // sends nothing in the cycle after its reset.
+    if ((reset_acted && rst_n !== 1'b1) || !rst_history[2] || !rst_history[3]) begin
       if (axi_awvalid !== 1'b0) fail("axi_awvalid not low in core reset or the cycle after");
       if (axi_wvalid !== 1'b0) fail("axi_wvalid not low in core reset or the cycle after");
       if (axi_arvalid !== 1'b0) fail("axi_arvalid not low in core reset or the cycle after");
@@ -528,6 +545,16 @@ module vdsp_tb;
     checks_live <= live;
   end
 
+  // AXI valids as soon as rst_n falls, between edges
+  always @(negedge rst_n) begin
+    if (reset_acted) begin
+      #0.001;
+      if (axi_awvalid !== 1'b0) fail("axi_awvalid not low right after rst_n fell");
+      if (axi_wvalid !== 1'b0) fail("axi_wvalid not low right after rst_n fell");
+      if (axi_arvalid !== 1'b0) fail("axi_arvalid not low right after rst_n fell");
+    end
+  end
+
   // watchdog
   always @(posedge clk) begin
     if (cycle >= watchdog_cycles) begin
@@ -537,10 +564,15 @@ module vdsp_tb;
     end
   end
 
-  // resets, applied at a random point of the clk cycle
+  // resets, applied at a random point of the clk cycle or at a given one
   task automatic core_reset(input real length_ns);
+    core_reset_at(real'(plan_draw() % 90 + 5) / 100.0, length_ns);
+  endtask
+
+  task automatic core_reset_at(input real fraction, input real length_ns);
     @(posedge clk);
-    #(period_ns * real'(plan_draw() % 90 + 5) / 100.0);
+    readies_before = {host_op_ready === 1'b1, fill_ready === 1'b1, axi_rready === 1'b1, axi_bready === 1'b1};
+    #(period_ns * fraction);
     driving = 1'b0;
     rst_n = 1'b0;
     core_resets++;
@@ -552,14 +584,18 @@ module vdsp_tb;
   endtask
 
   task automatic ring_reset(input real length_ns);
+    ring_reset_at(real'(plan_draw() % 90 + 5) / 100.0, length_ns);
+  endtask
+
+  task automatic ring_reset_at(input real fraction, input real length_ns);
     @(posedge ring_clk);
-    #(RING_PERIOD_NS * real'(plan_draw() % 90 + 5) / 100.0);
+    #(RING_PERIOD_NS * fraction);
     ring_rst_n = 1'b0;
     #(length_ns);
     ring_rst_n = 1'b1;
   endtask
 
-  task automatic both_resets(input real length_ns);
+  task automatic both_resets(input real core_length_ns, input real ring_length_ns);
     #(real'(plan_draw() % 1000) / 100.0);
     driving = 1'b0;
     rst_n = 1'b0;
@@ -567,10 +603,19 @@ module vdsp_tb;
     core_resets++;
     attr_expected = ATTR_RESET;
     attr_other = ATTR_RESET;
-    #(length_ns);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    fork
+      #(core_length_ns) rst_n = 1'b1;
+      #(ring_length_ns) ring_rst_n = 1'b1;
+    join
   endtask
+
+  // The minimum length of rst_n is three ring_clk periods and four clk periods.
+  function automatic real core_reset_min_ns();
+    real length;
+    if ($value$plusargs("core_reset_ns=%f", length))
+      return length;
+    return 3.0 * RING_PERIOD_NS + 4.0 * period_ns;
+  endfunction
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -715,6 +760,32 @@ module vdsp_tb;
     add_insn(encode(OP_ALU_VV, vd, vs1, vs2, 12'd0), 64'd0);
     for (int n = 0; n < 1024; n++)
       register_model[vd][n] = register_model[vs1][n] + register_model[vs2][n];
+  endfunction
+
+  function automatic void model_mac(input logic [4:0] vs1, input logic [4:0] vs2, input logic [11:0] func);
+    add_insn(encode(OP_MAC_VV, 5'd0, vs1, vs2, func), 64'd0);
+    for (int n = 0; n < 1024; n++) begin
+      logic signed [9:0] a;
+      logic signed [9:0] b;
+      a = func[1] ? 10'(signed'(register_model[vs1][n])) : 10'(register_model[vs1][n]);
+      b = func[2] ? 10'(signed'(register_model[vs2][n])) : 10'(register_model[vs2][n]);
+      accumulator_model[n] = (func[0] ? accumulator_model[n] : 24'd0) + 24'(a * b);
+    end
+  endfunction
+
+  function automatic void model_readout(input logic [4:0] vd, input logic [11:0] func);
+    add_insn(encode(OP_READOUT, vd, 5'd0, 5'd0, func), 64'd0);
+    for (int n = 0; n < 1024; n++) begin
+      logic signed [25:0] value;
+      value = 26'(signed'(accumulator_model[n]));
+      if (func[5] && func[4:0] != 0)
+        value += 26'(1) << (func[4:0] - 1);
+      value = value >>> func[4:0];
+      if (func[6])
+        register_model[vd][n] = value > 127 ? 8'h7f : value < -128 ? 8'h80 : 8'(value);
+      else
+        register_model[vd][n] = value > 255 ? 8'hff : value < 0 ? 8'h00 : 8'(value);
+    end
   endfunction
 
   function automatic void model_shuffle(input logic [4:0] vd, input logic [4:0] vs1, input logic [4:0] vs2);
@@ -1220,7 +1291,7 @@ module vdsp_tb;
       end
     end
     $display("axi: core reset after write beat %0d at cycle %0d", write_beat, cycle);
-    core_reset(RESET_MIN_NS + 20.0);
+    core_reset(core_reset_min_ns() + 20.0);
     load_case("axi_order");
     start_program();
     start = cycle;
@@ -1232,7 +1303,7 @@ module vdsp_tb;
       end
     end
     $display("axi: core reset after read beat %0d at cycle %0d", read_beat, cycle);
-    core_reset(RESET_MIN_NS);
+    core_reset(core_reset_min_ns());
 
     // the first instruction goes out in the first cycle after the release
     memory_mode = MODE_RANDOM;
@@ -1244,6 +1315,323 @@ module vdsp_tb;
     memory_mode = MODE_SLOW;
     build_reads_after_loads();
     run_own_program(20000);
+  endtask
+
+  // A store and then a load that the memory holds back, with rst_n falling at
+  // several points between two edges while their valids are high. The port
+  // checks want the valids low right after the fall and at every edge of the
+  // reset, and the memory must be left as it was.
+  task automatic run_axi_reset();
+    real fractions [8];
+    int start;
+    fractions = '{0.01, 0.13, 0.27, 0.4, 0.55, 0.68, 0.84, 0.99};
+    memory_mode = MODE_RANDOM;
+    begin_program("store data");
+    model_index(5'd4, 5'd0, 8'h5c);
+    model_fence(64'h0a1e_0001);
+    run_own_program(20000);
+
+    foreach (fractions[i]) begin
+      for (int store = 1; store >= 0; store--) begin
+        memory_hold = 1'b1;
+        begin_program(store ? "held store" : "held load");
+        if (store)
+          add_insn(encode(OP_STORE, 5'd0, 5'd4, 5'd0, 12'd0), 64'h04000);
+        else
+          add_insn(encode(OP_LOAD, 5'd9, 5'd0, 5'd0, 12'd0), 64'h04400);
+        start_program();
+        start = cycle;
+        while (store ? !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1) : axi_arvalid !== 1'b1) begin
+          @(posedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("%s: no valid to hold", case_name));
+            finish_bench();
+          end
+        end
+        wait_cycles(1 + int'(plan_draw() % 6));
+        core_reset_at(fractions[i], core_reset_min_ns());
+        memory_hold = 1'b0;
+        wait_cycles(8);
+        compare_memory();
+      end
+    end
+    $display("axi: %0d core resets with a write or a read held at the bus", 2 * $size(fractions));
+
+    build_short_program("after held bursts", 6'd12, 40'h04800);
+    run_own_program(20000);
+  endtask
+
+  // From the edge after rst_n rose (R) an idle core must hold host_op_ready
+  // and fill_ready low at R+2 and raise them for R+3.
+  task automatic check_ready_rise(input string what);
+    wait_cycles(3);
+    if (host_op_ready !== 1'b0 || fill_ready !== 1'b0)
+      fail($sformatf("%s: host_op_ready %b, fill_ready %b at edge R+2", what, host_op_ready, fill_ready));
+    wait_cycles(1);
+    if (host_op_ready !== 1'b1 || fill_ready !== 1'b1)
+      fail($sformatf("%s: host_op_ready %b, fill_ready %b at edge R+3", what, host_op_ready, fill_ready));
+  endtask
+
+  // Core resets at sixteen points between two edges, each once from an idle
+  // machine and once in traffic of one of four kinds, and ring resets at
+  // eight points of the ring cycle, idle and with frames passing. The port
+  // checks want the readies low from edge A+2 (ring edge rA+2) on.
+  task automatic run_reset_ready();
+    string kinds [4];
+    int high [4];
+    int release_cycle;
+    int start;
+    kinds = '{"instructions and fills", "results held", "read burst open", "write response due"};
+    high = '{0, 0, 0, 0};
+    for (int i = 0; i < 16; i++) begin
+      real fraction;
+      int kind;
+      fraction = 0.01 + 0.98 * real'(i) / 15.0;
+      kind = i % 4;
+
+      // idle
+      core_reset_at(fraction, core_reset_min_ns());
+      for (int r = 0; r < 4; r++)
+        high[r] += readies_before[3 - r];
+      check_ready_rise("idle reset");
+      wait_cycles(4);
+
+      // in traffic
+      gaps = kind == 0;
+      memory_mode = kind == 2 ? MODE_SLOW : kind == 3 ? MODE_REORDER : MODE_RANDOM;
+      load_case(kind == 0 ? "random_1" : kind == 1 ? "backpressure" : "axi_order");
+      if (kind == 1)
+        hold_ready = 100000;
+      start_program();
+      start = cycle;
+      wait_cycles(40 + int'(plan_draw() % 200));
+      while ((kind == 2 && axi_rready !== 1'b1) || (kind == 3 && axi_bready !== 1'b1)
+             || (kind == 1 && host_op_ready !== 1'b0)) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("reset_ready: no %s to reset in", kinds[kind]));
+          finish_bench();
+        end
+      end
+      core_reset_at(fraction, core_reset_min_ns());
+      hold_ready = 0;
+      for (int r = 0; r < 4; r++)
+        high[r] += readies_before[3 - r];
+      check_ready_rise({"reset with ", kinds[kind]});
+      wait_cycles(4);
+    end
+    $display("reset_ready: 32 core resets; at the edge before the fall host_op_ready was high in %0d, fill_ready in %0d, axi_rready in %0d, axi_bready in %0d",
+             high[0], high[1], high[2], high[3]);
+    foreach (high[r])
+      if (high[r] == 0)
+        fail("reset_ready: a ready was never high before a reset");
+
+    // the first instruction and fill are taken at R+3
+    memory_mode = MODE_RANDOM;
+    gaps = 1'b0;
+    core_reset_at(0.5, core_reset_min_ns());
+    release_cycle = cycle;
+    together = 1'b1;
+    build_short_program("first cycle after reset", 6'd20, 40'h06000);
+    run_own_program(20000);
+    together = 1'b0;
+    if (first_accept_cycle - release_cycle != 4)
+      fail($sformatf("reset_ready: first instruction taken at edge R+%0d, expected R+3",
+                     first_accept_cycle - release_cycle - 1));
+
+    // ring resets, idle and with frames for other nodes under way
+    for (int i = 0; i < 16; i++) begin
+      int taken;
+      if (i % 2 == 1) begin
+        taken = ring_sent;
+        for (int f = 0; f < 4; f++)
+          ring.post(frame(KIND_WRITE, 3, REG_STATUS, plan_draw()));
+        wait (ring_sent != taken);
+      end
+      ring_reset_at(0.01 + 0.98 * real'(i / 2) / 7.0, RING_RESET_MIN_NS);
+      while (ring.waiting() > 0)
+        @(posedge ring_clk);
+      repeat (24) @(posedge ring_clk);
+      ring.forget();
+      ring_check(REG_ID, ID_VALUE, "ID after a ring reset");
+    end
+    $display("reset_ready: 16 ring resets");
+  endtask
+
+  // Vector registers, accumulators and the window keep their contents through
+  // a core reset of an idle machine. The sums are built before the reset and
+  // read out from the first edge that takes an instruction, R+3.
+  task automatic run_retain();
+    int release_cycle;
+    logic [511:0] ones;
+    logic [511:0] ramp;
+    memory_mode = MODE_RANDOM;
+    for (int beat = 0; beat < 16; beat++) begin
+      for (int n = 0; n < 64; n++) begin
+        ones[8 * n +: 8] = 8'h01;
+        ramp[8 * n +: 8] = 8'((64 * beat + n) % 128 + (64 * beat + n) / 128);
+      end
+      memory.set_line(int'(40'h0a000 >> 6) + beat, ones);
+      memory.set_line(int'(40'h0a400 >> 6) + beat, ramp);
+    end
+    begin_program("sums before a core reset");
+    model_load(5'd0, 40'h0a000);
+    model_load(5'd1, 40'h0a400);
+    for (int r = 0; r < 8; r++)
+      add_fill(0, 6'(30 + r), 1'b0, random_row());
+    model_mac(5'd0, 5'd1, 12'd0);
+    model_fence(64'h4e7a_0001);
+    run_own_program(20000);
+
+    for (int reset = 0; reset < 2; reset++) begin
+      wait_cycles(20);
+      core_reset_at(reset == 0 ? 0.3 : 0.85, reset == 0 ? core_reset_min_ns() : 50.0);
+      release_cycle = cycle;
+      begin_program($sformatf("contents after core reset %0d", reset + 1));
+      model_readout(5'd5, 12'd0);
+      model_store(5'd5, 40'h0b000);
+      model_store(5'd0, 40'h0b400);
+      model_store(5'd1, 40'h0b800);
+      model_window_load(5'd6, 6'd30, 7'd0);
+      model_store(5'd6, 40'h0bc00);
+      model_fence(64'(reset) + 64'h4e7a_0002);
+      run_own_program(20000);
+      if (first_accept_cycle - release_cycle != 4)
+        fail($sformatf("retain: READOUT taken at edge R+%0d, expected R+3", first_accept_cycle - release_cycle - 1));
+    end
+  endtask
+
+  function automatic string ring_edge_name(input int offset);
+    return offset < 0 ? $sformatf("cA-%0d", -offset) : $sformatf("cA+%0d", offset);
+  endfunction
+
+  // One write of AXI_ATTR against a core reset: rst_n falls lead_ns before
+  // ring edge cA and stays low for length_ns, and the write is offered just
+  // after ring edge cA + offset. A refused write leaves AXI_ATTR at its reset
+  // value. A reply carries the written value, which stays if the node took
+  // the frame after rst_n fell, since the core can only have carried it out
+  // after its reset; otherwise the reset cleared it. The next burst must
+  // carry what AXI_ATTR reads.
+  task automatic refuse_trial(input real lead_ns, input int offset, input real length_ns, input logic [6:0] attr,
+                              output byte outcome);
+    realtime start;
+    realtime fall;
+    realtime taken;
+    logic [47:0] reply;
+    logic [6:0] expected;
+    @(posedge ring_clk);
+    start = $realtime;
+    fork
+      begin
+        #(8.0 * RING_PERIOD_NS - lead_ns);
+        driving = 1'b0;
+        rst_n = 1'b0;
+        core_resets++;
+        core_reset_time = $realtime;
+        attr_expected = ATTR_RESET;
+        attr_other = ATTR_RESET;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(real'(7 + offset) * RING_PERIOD_NS + 1.0);
+        ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'(attr)));
+      end
+    join
+    fall = core_reset_time;
+    ring_next(reply, "write against a core reset");
+    taken = ring.last_taken;
+    if (reply === frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'(attr))) begin
+      outcome = "w";
+      expected = taken > fall ? attr : ATTR_RESET;
+    end else if (reply[47:32] === {KIND_REFUSED, 6'd0, REG_AXI_ATTR}) begin
+      outcome = "r";
+      expected = ATTR_RESET;
+    end else begin
+      outcome = "x";
+      expected = ATTR_RESET;
+      fail($sformatf("ring_refuse: write offered at %s, rst_n %0.1f ns before cA, gave %h", ring_edge_name(offset),
+                     lead_ns, reply));
+    end
+    ring_read(REG_AXI_ATTR, reply[31:0]);
+    if (reply[31:0] !== 32'(expected)) begin
+      fail($sformatf("ring_refuse: clk %0.4f ns: AXI_ATTR is %h after a write of %h offered at %s with rst_n %0.1f ns before cA for %0.2f ns, answered %s, taken %0.2f ns after rst_n fell; expected %h",
+                     period_ns, reply[31:0], attr, ring_edge_name(offset), lead_ns, length_ns, outcome == "r" ? "refused" : "by a reply",
+                     taken - fall, expected));
+      expected = reply[6:0];
+    end
+
+    // the next burst carries the attributes read back
+    attr_expected = expected;
+    attr_other = expected;
+    begin_program("burst after a write against a core reset");
+    model_load(5'd9, 40'h0c000);
+    model_fence(64'h4e7a_0100);
+    run_own_program(20000);
+  endtask
+
+  // Writes of AXI_ATTR swept over the ring cycles around a core reset of the
+  // minimum length, at the given clk period and at about 300 MHz, with rst_n
+  // falling at sixteen points before the ring edge. Then a frame for the node
+  // that comes during a longer reset must wait for its end while a frame for
+  // another node passes.
+  task automatic run_ring_refuse();
+    real leads [16];
+    real periods [2];
+    logic [47:0] reply;
+    int trial;
+    leads = '{0.2, 0.5, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 2.5, 4.0, 6.0, 8.5, 9.5, 9.9};
+    periods = '{period_ns, 10.0 / 3.0};
+    ring_random_ready = 1'b0;
+    ring_random_gaps = 1'b0;
+    memory_mode = MODE_PROMPT;
+    trial = 0;
+    repeat (10) @(posedge ring_clk);
+    foreach (periods[p]) begin
+      int refused;
+      int replied;
+      period_ns = periods[p];
+      wait_cycles(4);
+      refused = 0;
+      replied = 0;
+      foreach (leads[l]) begin
+        string outcomes;
+        outcomes = "";
+        for (int offset = -7; offset <= 6; offset++) begin
+          byte outcome;
+          refuse_trial(leads[l], offset, core_reset_min_ns(), 7'h40 | 7'(trial % 64), outcome);
+          outcomes = {outcomes, string'(outcome)};
+          refused += outcome == "r";
+          replied += outcome == "w";
+          trial++;
+        end
+        $display("ring_refuse: clk %0.4f ns, rst_n low %0.2f ns from %0.1f ns before cA, offers cA-7 to cA+6: %s",
+                 period_ns, core_reset_min_ns(), leads[l], outcomes);
+      end
+      $display("ring_refuse: clk %0.4f ns: %0d writes refused and %0d answered", period_ns, refused, replied);
+      if (refused == 0 || replied == 0)
+        fail("ring_refuse: the sweep did not give both answers");
+
+      // a frame for the node waits for the core reset, one for another node passes
+      fork
+        core_reset(100.0);
+      join_none
+      #(5.0 * RING_PERIOD_NS);
+      ring_expect(frame(KIND_READ, 2, REG_STATUS, 32'h77), frame(KIND_READ, 1, REG_STATUS, 32'h77),
+                  "read for another node in core reset");
+      if (rst_n !== 1'b0)
+        fail("ring_refuse: a frame for another node waited for the end of the core reset");
+      ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'h2a));
+      wait (rst_n === 1'b1);
+      ring_next(reply, "write held back in core reset");
+      if (ring.last_taken < core_reset_time + 100.0)
+        fail("ring_refuse: a write for this node was taken while rst_n was low");
+      if (reply !== frame(KIND_REPLY, 0, REG_AXI_ATTR, 32'h2a))
+        fail($sformatf("ring_refuse: write held back in core reset gave %h", reply));
+      attr_expected = 7'h2a;
+      attr_other = 7'h2a;
+      ring_check(REG_AXI_ATTR, 32'h2a, "AXI_ATTR written after core reset");
+    end
   endtask
 
   task automatic run_ring();
@@ -1342,7 +1730,7 @@ module vdsp_tb;
     ring_check(REG_ISSUED, 32'd0, "ISSUED after core reset");
 
     // a write offered in the first ring cycle after the core reset
-    core_reset(RESET_MIN_NS + 10.0);
+    core_reset(core_reset_min_ns() + 10.0);
     attr_other = 7'h31;
     ring_write(REG_AXI_ATTR, 32'h31, 32'h31, "write in the first ring cycle after core reset");
     attr_expected = 7'h31;
@@ -1368,7 +1756,7 @@ module vdsp_tb;
       ring.post(frame(KIND_WRITE, 0, REG_AXI_ATTR, 32'(attr)));
       wait (ring_sent != taken);
       #(real'(step) * 3.7);
-      core_reset(RESET_MIN_NS);
+      core_reset(core_reset_min_ns());
       while (ring.pending() == 0 && $realtime < core_reset_time + 1000.0)
         @(posedge ring_clk);
       offered = ring.pending() > 0 ? ring.offered() : $realtime;
@@ -1411,7 +1799,7 @@ module vdsp_tb;
       // was taken, while the request to the core is still rising.
       #(1.0 + real'(step) * 6.3);
       ring_rst_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(RING_RESET_MIN_NS);
       ring_rst_n = 1'b1;
 
       // The frame is lost without a reply, so the node must stay silent
@@ -1450,7 +1838,7 @@ module vdsp_tb;
     start_program();
     wait_cycles(300);
     stop_chatter();
-    ring_reset(RESET_MIN_NS);
+    ring_reset(RING_RESET_MIN_NS);
     start_chatter();
     finish_program(100000);
     stop_chatter();
@@ -1460,7 +1848,7 @@ module vdsp_tb;
     start_program();
     wait_cycles(250);
     start_chatter();
-    core_reset(RESET_MIN_NS);
+    core_reset(core_reset_min_ns());
     release_cycle = cycle;
     together = 1'b1;
     run_case("reset_tail", 20000);
@@ -1473,7 +1861,7 @@ module vdsp_tb;
     load_case("hazards");
     start_program();
     wait_cycles(180);
-    core_reset(RESET_MIN_NS + 4.0);
+    core_reset(core_reset_min_ns() + 4.0);
     together = 1'b1;
     build_short_program("first cycle after reset", 6'd40, 40'h08000);
     run_own_program(20000);
@@ -1483,7 +1871,7 @@ module vdsp_tb;
     load_case("hazards");
     start_program();
     wait_cycles(400);
-    both_resets(RESET_MIN_NS);
+    both_resets(core_reset_min_ns(), RING_RESET_MIN_NS);
     memory_mode = MODE_PROMPT;
     run_case("hazards", 100000);
     ring_check(REG_ID, ID_VALUE, "ID after both resets");
@@ -1565,6 +1953,7 @@ module vdsp_tb;
     chatter_idle = 1'b1;
     checks_live = 1'b0;
     memory_mode = MODE_PROMPT;
+    memory_hold = 1'b0;
     attr_expected = ATTR_RESET;
     attr_other = ATTR_RESET;
     ring_random_ready = 1'b0;
@@ -1605,8 +1994,9 @@ module vdsp_tb;
     $display("test %s, seed %0d, clk period %0.4f ns, ring_clk period %0.1f ns", test, seed, period_ns,
              RING_PERIOD_NS);
 
-    // both resets from the start
-    #(test == "reset" ? RESET_MIN_NS : 50.0);
+    // both resets from the start, once the clock process has read +period_ns
+    wait (period_ns > 0.0);
+    #(test == "reset" ? core_reset_min_ns() : 50.0);
     memory.set_seed(64'h3c6e_f372_fe94_f82b ^ 64'(seed));
     ring.set_seed(64'ha54f_f53a_5f1d_36f1 ^ 64'(seed));
 
@@ -1624,9 +2014,23 @@ module vdsp_tb;
       "hazards": run_hazards();
       "backpressure": run_backpressure();
       "starve": run_starve();
-      "axi": run_axi();
-      "ring": run_ring();
-      "reset": run_reset();
+      "axi": begin
+        run_axi();
+        run_axi_reset();
+      end
+      "axi_reset": run_axi_reset();
+      "ring": begin
+        run_ring();
+        run_ring_refuse();
+      end
+      "ring_refuse": run_ring_refuse();
+      "retain": run_retain();
+      "reset_ready": run_reset_ready();
+      "reset": begin
+        run_reset();
+        run_reset_ready();
+        run_retain();
+      end
       "mixed": run_mixed();
       "case": run_named();
       default: fail($sformatf("unknown test %s", test));
