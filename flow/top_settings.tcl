@@ -181,3 +181,4 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # routed repair
 set eco_setup_margin 5.0
 set eco_hold_margin 5.0
+set eco_hold_at_any_cost 1
