@@ -1910,6 +1910,110 @@ module vdsp_tb;
     run_case(name, 150000);
   endtask
 
+  // runs
+  // Each run is a process of its own, started once the main sequence has
+  // released the resets. The simulator builds each process as one function,
+  // and a single process that held every run took it too long to compile.
+  logic run_started = 1'b0;
+  logic run_done = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "random") begin
+      run_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "unaligned") begin
+      run_unaligned();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "hazards") begin
+      run_hazards();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "starve") begin
+      run_starve();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "axi" || test == "axi_reset") begin
+      if (test == "axi")
+        run_axi();
+      run_axi_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "ring" || test == "ring_refuse") begin
+      if (test == "ring")
+        run_ring();
+      run_ring_refuse();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "reset" || test == "reset_ready" || test == "retain") begin
+      if (test == "reset")
+        run_reset();
+      if (test != "retain")
+        run_reset_ready();
+      if (test != "reset_ready")
+        run_retain();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "mixed") begin
+      run_mixed();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "case") begin
+      run_named();
+      run_done = 1'b1;
+    end
+  end
+
   // main sequence
   initial begin
     vdsp_pkg::reset_applied = 1'b0;
@@ -2007,34 +2111,12 @@ module vdsp_tb;
     ring_rst_n = 1'b1;
     wait_cycles(8);
 
-    case (test)
-      "workload": run_workload();
-      "random": run_random();
-      "unaligned": run_unaligned();
-      "hazards": run_hazards();
-      "backpressure": run_backpressure();
-      "starve": run_starve();
-      "axi": begin
-        run_axi();
-        run_axi_reset();
-      end
-      "axi_reset": run_axi_reset();
-      "ring": begin
-        run_ring();
-        run_ring_refuse();
-      end
-      "ring_refuse": run_ring_refuse();
-      "retain": run_retain();
-      "reset_ready": run_reset_ready();
-      "reset": begin
-        run_reset();
-        run_reset_ready();
-        run_retain();
-      end
-      "mixed": run_mixed();
-      "case": run_named();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    run_started = 1'b1;
+    if (!(test inside {"workload", "random", "unaligned", "hazards", "backpressure", "starve", "axi", "axi_reset",
+                       "ring", "ring_refuse", "retain", "reset_ready", "reset", "mixed", "case"}))
+      fail($sformatf("unknown test %s", test));
+    else
+      wait (run_done);
     finish_bench();
   end
 
