@@ -714,15 +714,18 @@ mode times hold from ``rst_n`` into the first stage of the core reset
 synchronizer, which the functional mode leaves out; the nets and buffers of
 that repair are then kept from the functional repairs that follow. On the
 global routes the top takes the hold buffers out of the buffer trees of the
-host and fill inputs and repairs hold and setup there again, and its
-routed repair lets hold repair break setup. The figures below are the
-flow's own, from the run recorded as ``2026-12-24_lane_grid_top_tree`` in
-``runs/``: setup at the slow corner and hold at the worse of the slow and
-fast corners, with 5% derates, 25 ps of setup and 8 ps of hold
-uncertainty, on wires estimated from the placement, on the global routes,
-and on parasitics extracted from the routed layout. The macros of both
-levels have a typical view only, and the top reads the lane as its timing
-views, so paths inside a lane are not in the top's figures.
+host and fill inputs and repairs hold and setup there again, and buffers
+again any input that its repairs have left without a buffer of its own.
+After the router's repair loop on the routed top, hold that still misses is
+mended at setup's cost, since a hold miss fails at any clock, and the nets
+that this touches are routed again. The figures below are the flow's own,
+from the run recorded as ``2026-12-26_reset_layout`` in ``runs/``: setup at
+the slow corner and hold at the worse of the slow and fast corners, with 5%
+derates, 25 ps of setup and 8 ps of hold uncertainty, on wires estimated
+from the placement, on the global routes, and on parasitics extracted from
+the routed layout. The macros of both levels have a typical view only, and
+the top reads the lane as its timing views, so paths inside a lane are not
+in the top's figures.
 
 .. list-table::
    :header-rows: 1
@@ -733,50 +736,52 @@ views, so paths inside a lane are not in the top's figures.
      - top setup
      - top hold
    * - placement
-     - +39.3 ps
-     - +17.8 ps
-     - +77.5 ps
+     - +47.2 ps
      - +13.9 ps
+     - +36.6 ps
+     - +15.4 ps
    * - clock tree
-     - +34.0 ps
+     - +32.0 ps
      - +10.0 ps
-     - +1.3 ps
-     - -35.7 ps
+     - +0.0 ps
+     - -87.1 ps
    * - global routes, after repair
-     - +30.7 ps
+     - +29.8 ps
      - +10.0 ps
-     - -15.2 ps
-     - -38.1 ps
+     - -63.7 ps
+     - -18.0 ps
    * - routed and extracted, after repair
-     - +19.9 ps
-     - +5.0 ps
-     - -25.1 ps
-     - +4.9 ps
+     - +28.5 ps
+     - +5.9 ps
+     - -56.5 ps
+     - +5.1 ps
 
 Both detailed routes end with no violation of the router's rules. The lane
-holds 97,740 cells at the end (14.0% SLVT) in 67% of its core, the top
-114,282 cells (9.2% SLVT) in 64% of its core with the lanes and macros
+fills 66% of its core at the end, and the top 64% with the lanes and macros
 counted.
 
-The top's remaining misses are the host input paths (``host_op_insn`` and
+The top's remaining misses are the host port paths (``host_op_insn`` and
 ``host_op_scalar`` into ``u_host_if``, ``host_res_ready`` into the result
 buffer's output registers). Their budget leaves less than setup at SS and
-hold at FF need together: the top's tree is 377 to 700 ps deep at SS after
-it is built, the 5% derates on the reference and the capturing clock paths
-cost these paths some 65 ps of setup, and the same derates at FF ask for
-about as much hold delay, which hold buffers give at some 2 to 2.5 times
-their FF delay at SS. The capturing registers also come out some 30 ps
-before the mean at SS and some 15 ps after it at FF, since their clock
-branches scale less between corners than the mean. A clock tree of less
-latency is the remedy, and is not done: trials with larger buffers, a slew
-aim, a skew bound and a trunk of our own to the lanes left the top's own
-tree at 600 ps or more (``runs/2026-12-24_lane_grid_top_tree.rst``).
+hold at FF need together: the top's tree is some 600 ps deep at SS, the 5%
+derates on the reference and the capturing clock paths cost these paths
+some 60 ps of setup, and the same derates at FF ask for about 40 ps of hold
+delay, which hold buffers give at some 2 to 2.5 times their FF delay at SS.
+The capturing registers' clocks also scale differently between corners from
+the budget's reference. The routed repair can trade one for the other but
+not meet both. A clock tree of less latency is the remedy, and is not done:
+trials with larger buffers, a slew aim, a skew bound and a trunk of our own
+to the lanes left the top's own tree at 600 ps or more
+(``runs/2026-12-24_lane_grid_top_tree.rst``), and clocking the host
+registers one buffer earlier broke the clocks check's bound on port
+registers (``runs/2026-12-26_reset_layout.rst``).
 
-Timed flat, with each lane copy's netlist and the flow's extracted
-parasitics in the top's (``make flat-timing`` on the final netlists), the
-design misses setup by 42.1 ps at SS over five host input paths and meets
-hold with 5.0 ps at FF; the worst paths across a lane's boundary have
-+12.6 ps (setup, out of lane 2) and +51.6 ps (hold, out of lane 2).
+Timed flat, with each lane copy's netlist and parasitics in the top's
+(``make flat-timing`` on the netlists and parasitics of the lane's whole
+sign-off run and the top's ``--only`` run on the layouts of ``da6c5d6``),
+the design misses setup by 62.2 ps at SS on the host port paths and meets
+hold with 2.2 ps at FF; the worst paths across a lane's boundary have
++100.5 ps (setup, out of lane 2) and +40.1 ps (hold, out of lane 3).
 
 Clock trees
 ~~~~~~~~~~~
