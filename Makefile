@@ -101,9 +101,10 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 # fails unless signoff/pending lists it.
 LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
 LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing,slack,electrical,clocks
-# The top's audit of constraints and exceptions, its clock and routing checks had not
-# finished in a CI-like run when this list was set, so the top runs the rest for now.
-# Its early run judges constraints, exceptions and SDC on the placed DEF.
+# The top's routed checks of constraints, exceptions and clocks rest on a timing audit of
+# each mode that took some 60 minutes a mode, one after the other, and its routing check
+# ran for hours after them (whole run at 76c9df7), which CI's 180 minutes cannot hold
+# beside the rest. Its early run judges constraints, exceptions and SDC on the placed DEF.
 TOP_LAYOUT_CHECKS := placement,macros,grid,slack,electrical
 # The lane's checks run while the top is laid out.
 ci-layout:
