@@ -70,3 +70,22 @@ Records
      - the top's first whole sign-off run, hold repair in the shift mode,
        SLVT hold buffers on the host inputs, trials of the top's clock tree
        and of the lane's grid (the drop excerpts in ``signoff/``)
+   * - ``2026-12-24_lane_grid_top_tree.rst``
+     - the lane's grid, the top's clock tree and port hold, and whole
+       sign-off runs of both levels
+   * - ``2026-12-24_lane_hops.rst``
+     - the lane hops of the top and their slew
+   * - ``2026-12-25_top_grid.rst``
+     - the top's supply grid: where the drop came from, the grid study and
+       the top laid out on the denser grid
+   * - ``2026-12-25_top_signoff.rst``
+     - the top's whole sign-off run at ``f055b92``, stopped without a verdict
+   * - ``2026-12-25_top_port_window.rst``
+     - the host port window and the lane hops, read on the routed top
+   * - ``2026-12-25_top_whole_run.rst``
+     - the top's whole sign-off run at ``76c9df7``, stopped in the routing
+       check
+   * - ``2026-12-26_reset_layout.rst``
+     - both levels laid out again after the reset changes, the top's port
+       buffers and its hold repair on the routed design, and the sign-off
+       runs of that layout

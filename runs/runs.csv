@@ -47,3 +47,12 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-25_top_grid,vdsp_top,shift hold,,,,10.0,,,,2026-12-25_top_grid.rst
 2026-12-25_top_grid,vdsp_top,global route,,-32.1,-2769.2,0.1,4,,,2026-12-25_top_grid.rst
 2026-12-25_top_grid,vdsp_top,routed ECO,117776,-24.4,-1506.8,4.6,,0,,2026-12-25_top_grid.rst
+2026-12-26_reset_layout,vdsp_lane,placement,,47.2,0.0,13.9,,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_lane,clock tree,,32.0,0.0,10.0,,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_lane,global route,,29.8,0.0,10.0,0,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_lane,routed ECO,,28.5,0.0,5.9,,0,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_top,placement,,36.6,0.0,15.4,,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_top,clock tree,,0.0,0.0,-87.1,,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_top,shift hold,,,,10.0,,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_top,global route,,-63.7,-8934.2,-18.0,0,,,2026-12-26_reset_layout.rst
+2026-12-26_reset_layout,vdsp_top,routed ECO,,-56.5,-4802.0,5.1,,0,,2026-12-26_reset_layout.rst

@@ -15,44 +15,51 @@ copies of the hardened lane `vdsp_lane`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, with the
-lane's GDS merged into the top's. `signoff run` ran whole on the lane at
-commit `c347fcf`, on its new power grid: **SIGNOFF PASS** (27 checks
-passed; static drop 0.61% against its 1% share; excerpt in
-`runs/signoff/vdsp_lane_2026-12-24.txt`, figures in `runs/signoff.csv`).
+The design is **not signed off**. Both levels were synthesized and laid out
+again, from an empty build folder, after RTL changes to the resets (listed
+below); the layouts described here are those that the flow of commit
+`da6c5d6` builds, with the lane's GDS merged into the top's. No ECO or metal
+change is part of them, and none from earlier layouts remains in the tree.
+The run record is `runs/2026-12-26_reset_layout.rst`.
 
-A whole run of the top with `--record` ran at commit `76c9df7` on the
-layout that the flow of commit `aef7887` builds (the denser supply grid:
-M5 every 5.4 um, M7 every 10.8 um, M8 and M9 meshes every 5.4 um), with
-eight times the tools' time-out. It was stopped after 5 h 41 min, in the
-routing check, without a verdict or a record, when this session had to
-end; 23 checks had passed, among them clocks, SDC, constraints and
-exceptions, judged on the top for the first time, and three are open
-on their rows in `signoff/pending`: slack (-30.3 ps of setup at SS on the
-host input paths, 159 endpoints; hold passes at every corner), electrical
-(two lane hop feet over the 320 ps slew limit, worst 378 ps) and drop
-(VDD 0.90%, but VSS 2.64% at the lanes' terminals against the top's 2%
-share). Routing and levels had not printed; routing passed in an earlier
-`--only` run on this layout, and levels in an `--only` run after the stop. The record is
-`runs/2026-12-25_top_whole_run.rst`, with the printed lines in
-`runs/signoff/vdsp_top_2026-12-25b.txt`; `runs/signoff.csv` has no
-figures of the top.
+The lane's whole `signoff run` on this layout (`--record`, 4 jobs) gives
+**SIGNOFF PASS** (27 checks passed, in 82 minutes; excerpt in
+`runs/signoff/vdsp_lane_2026-12-26.txt`, figures in `runs/signoff.csv`).
 
-What the open items call for, as far as traced (`runs/2026-12-25_top_port_window.rst`):
-the host paths miss because the top's clock tree, balanced to the lanes'
-own 283 ps inside, puts the registers some 635 ps from the clock port at
-SS, and the 5% derates on the reference and capture clock paths and the
-hold buffers that FF then needs cost more than the 565 ps port budget
-leaves; flavour swaps alone leave the window some 8 ps short on our probe
-(`make port-probe`). The router draws the lane hops at each layer's own
-width, though their rule asks for wider wires. The VSS drop follows the
-positions of the M7 straps over the lanes; our grid study reads 0.81% on
-VDD and 1.33% on VSS with M7 straps every 5.4 um, a grid not laid out yet.
+A whole sign-off run of the top takes more than six hours here and was not
+made on this layout. `--only` runs judged it in part. Placement, supplies,
+crossings, structure, parasitics, corners and levels passed, the bench,
+coverage and mutants on the RTL as CI runs them, and the early run's SDC,
+constraints and exceptions on the placed top. Slack and electrical are open
+on their rows in `signoff/pending`: -65.2 ps of setup at SS on the host
+port paths (201 endpoints), with hold met at every corner, and three lane
+hop feet over the 320 ps slew limit at SS (worst 356 ps). The drop on VSS,
+2.64% at the lanes against the top's 2% share in the whole run at `76c9df7`
+on the same grid, stays on its row. Not judged by sign-off on this layout:
+routing, macros and clocks (their runs had not ended when these lines were
+written), DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
+(our own proofs of both levels passed), and the record. The printed lines
+are in the run record.
+
+What the top's open items call for, as far as traced
+(`runs/2026-12-25_top_port_window.rst`, `runs/2026-12-26_reset_layout.rst`):
+the host port paths need more than the 565 ps port budget leaves for setup
+at SS and hold at FF together, because the top's clock tree, balanced to the
+lanes' own 290 ps inside, puts the registers some 600 ps from the clock
+port, and the 5% derates on the reference and capture clock paths and the
+hold buffers that FF then needs cost more than the budget's remainder. The
+routed repair can trade one for the other but not meet both, and since a
+hold miss fails at any clock, the flow now keeps hold and leaves the setup
+miss. The router draws the lane hops at each layer's own width, though
+their rule asks for wider wires, so two or three hop feet exceed the slew
+limit. The VSS drop at the lanes follows the positions of the M7 straps; our
+grid study reads 0.81% on VDD and 1.33% on VSS with M7 straps every 5.4 um,
+a grid not laid out yet.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"). A later RTL change needs a reason from a
 report, a review or a failing test, and coverage has run in CI since the
-freeze. One change has been made since, with its reason:
+freeze. The changes made since, with their reasons:
 
 - `d2a6301`, `reset_sync`: the test bypass term is a kept wire of its own.
   Sign-off's crossing check: "rst_n reaches
@@ -60,50 +67,61 @@ freeze. One change has been made since, with its reason:
   flip-flop ... and 893 more", because synthesis had merged the bypass
   into a gate that the case analysis on test_mode does not close. The
   function is unchanged, and the item passes.
-
-What is still open at the top, its host port paths, the lane hops' slew
-and the drop on VSS, calls for work on the clock tree, the hops' wiring
-and the supply grid, not on the RTL as far as it has been traced.
+- `f83c42a`, `clock_gate` and its users: the gate no longer opens while
+  its domain's reset is asserted. A core reset changed the accumulators,
+  which the interface keeps through a reset: the bench's `+test=reset`
+  (its part `retain`) read 0x31 at byte 0 of a read-out where the sum is 0,
+  and wrong values in 16 lines, after a reset of an idle machine.
+- `066e3ed`, `axi_master`, `axi_read`, `host_if`, `window`, `ring_node`:
+  the AXI valids are ANDed with `rst_n` at the pins, since AXI4 has them low
+  while ARESETn is low (the bench's `+test=axi` saw them high 1 ps after
+  the fall and at edges A to A+2); the readies of the input ports are ANDed
+  with their domain's synchronized reset, since they were high at the edge
+  at which the reset first acts (`+test=reset`: `host_op_ready` high at
+  A+2 in 21 resets, `fill_ready` in 33, `ring_in_ready` at rA+2 in 16 of
+  16); and the ring node keeps the kind of its answer apart from the
+  request fields, so that an abandoned access no longer rewrites
+  `request_read` while the core may still see the request. With these the
+  interface's minimum length of `rst_n` became three `ring_clk` periods
+  plus four `clk` periods, which keeps a refused ring write from taking
+  effect after a core reset (`+test=ring`: 7 such writes of 448 at a 30 ns
+  reset).
 
 The ECO that takes the kit update (its targets are the ECO rows of the
 table below) is not begun. There is no ECO script on the frozen database,
 no patch folder and no ECO sign-off configuration, and the banned cells are
 only kept out of the baseline.
 
-Figures come from the runs recorded in `runs/`: the lane's layout figures
-from `runs/2026-12-24_lane_grid_top_tree.rst` and the top's from
-`runs/2026-12-25_top_grid.rst` (the flow's own, at the slow corner for
-setup and the worse of slow and fast for hold), the sign-off figures from
-the `signoff run` of each level named above, and the
-bench figures from the lane's whole run. Our own checks ran on the layouts of `d46ff61` (`make checks`, flat timing on the
-flow's netlists and parasitics), and the scan shift of the top, the reset check
-of the layout netlists, flat timing (on the netlist and parasitics of the
-`--only slack,electrical` run), the grid study and the port probe on that of `aef7887`.
+Figures in the table come from the runs recorded in `runs/`: the layout
+figures from `runs/2026-12-26_reset_layout.rst` (the flow's own, at the
+slow corner for setup and the worse of slow and fast for hold), the
+sign-off figures from the `signoff run` named in each row, and our own
+checks from the runs that each row names.
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +29.6 ps setup at SS (sign-off); top on the layout of `aef7887`: -30.3 ps at SS on the host input paths (sign-off's whole run at `76c9df7`, listed), -24.4 ps (flow), -24.1 ps (`make port-probe`); at `5dbe9c2` and `f055b92`: -27.1 ps (sign-off), -21.1 ps (flow); flat, both levels, on the layout of `aef7887`: -30.8 ps |
-| hold | 8 ps uncertainty at every corner | lane: +1.8 ps at FF (sign-off); top on the layout of `aef7887`: +6.5 ps at FF (sign-off's whole run at `76c9df7`), +4.6 ps (flow); flat on that layout: +1.9 ps at FF |
-| MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` |
-| SAD rate | 97% of 128 a cycle | 126.65 (98.9%), bench run `test=workload` |
+| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +41.7 ps at SS (sign-off), +28.5 ps (flow); top: -65.2 ps at SS on the host port paths (sign-off, `--only`, listed), -56.5 ps (flow); flat across both levels: -62.2 ps at SS (listed as `flat-timing-slow`), +88.6 ps at FF |
+| hold | 8 ps uncertainty at every corner | lane: +2.2 ps at FF (sign-off), +5.9 ps (flow); top: +5.6 ps at FF (sign-off, `--only`), +5.1 ps (flow); flat: +27.7 ps at SS, +2.2 ps at FF |
+| MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` in the simulator on the RTL of `066e3ed` |
+| SAD rate | 97% of 128 a cycle | 126.65 (98.9%), the same run |
 | lane width | 16 to 32 bytes | 32 |
-| cells | lane about 60,000, top about 35,000 | synthesis: lane 77,035, top as synthesized at commit `30b4a50`; routed: lane 98,764 placed cells (sign-off), top 117,776 at `aef7887`, 111,894 at `5dbe9c2` (flow) |
-| lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.5% at the end (sign-off) |
+| cells | lane about 60,000, top about 35,000 | synthesis: lane 76,817, top 48,633 (on the lane's slow timing view); routed: lane 98,846 placed cells (sign-off), top 128,300 (final DEF, fillers and taps left out) |
+| lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.3% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations at both levels; lane: DRC deck 0 violations (60 of 299 windows), LVS traced clean (sign-off); top on the layout of `aef7887`: the routing check passed (sign-off, `--only`), and in the whole run at `76c9df7` the DRC deck found nothing on 476 of 2,376 windows and LVS traced the metal and vias clean to the cells' pins |
-| clock trees | built, port registers near the mean | lane 283 ps mean latency at SS, 40 ps skew, 35.8 ps clock slew (sign-off); top: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT (sign-off's clocks check on the layout of `aef7887`, an `--only` run) |
-| SLVT | at most 32% of cells | lane 14.0%, top 7.7% at `aef7887`, 12.3% at `5dbe9c2` (routed, flow) |
+| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check had not ended when these lines were written |
+| clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: not judged by sign-off on this layout; on the top of `aef7887`: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT; the flow's final clock report of this top: 349 to 688 ps of latency at its registers at SS |
+| SLVT | at most 32% of cells | lane 10.8%, top 6.4% (final DEFs) |
 | banned cells | none | 0 in every netlist |
-| mutants | 85% of 30, 70% of 20 in control | lane 93.3%, 85.0% in control (sign-off); top passed (sign-off's whole run at `76c9df7`) |
-| coverage | 90% of lines and branches | 100% lines, 100% branches (lane sign-off run) |
-| equivalence | final netlist equal to the RTL | lane: proved in sign-off; top: proved in sign-off |
-| static IR drop | 1% lane, 2% top | lane 0.61% (4.29 mV at 141.0 mW, sign-off); top on the layout of `aef7887`: VDD 0.90% (6.33 mV), VSS 2.64% (18.5 mV) at the lanes' terminals (sign-off's whole run at `76c9df7`; VSS listed); our grid study reads the same, and 0.81% and 1.33% with M7 straps every 5.4 um |
-| power | | lane 141.0 mW on the workload (sign-off); top: the power check passed in the whole run at `76c9df7` |
+| mutants | 85% of 30, 70% of 20 in control | lane 90.0%, 90.0% in control; top 100%, 95.0% in control (`--only` as CI runs it, bench of `ac08604`) |
+| coverage | 90% of lines and branches | 100% lines and 100% branches at both levels (the same runs) |
+| equivalence | final netlist equal to the RTL | both levels proved (`make equiv-lane`, `make equiv-top` on the final netlists); lane: equiv and rtl passed in sign-off |
+| static IR drop | 1% lane, 2% top | lane 0.45% (3.13 mV at 140.6 mW, sign-off); top: not run by sign-off on this layout (VSS 2.64% at `76c9df7` on the same grid, listed), our estimate VDD 1.33% and VSS 1.04% |
+| power | | lane 140.6 mW on the workload (sign-off); top: not run on this layout |
 | ECO banned cells | no instance of a cell that the kit update bans (every SLVT flip-flop, latch and clock gate, and the smallest-drive XOR, XNOR and majority cells of every Vt) at either level | not run |
 | ECO changed cells | at most 5% of standard-cell instances changed at each level | not run |
 | ECO wire capacitance | unit wire capacitance up 10% on M1 to M3 and 6% on M4 to M7, in the layer RC and the extraction rules, derived by script from the installed kit | not run |
 | ECO sign-off | SIGNOFF PASS at both levels, with the baseline's limits | not run |
-| own checks | scan shift, reset from all-X, flat timing, static drop | on the top of `aef7887` (with the lane of `c347fcf`): scan shift through all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -30.8 ps setup at SS and +1.9 ps hold at FF, grid study 0.90% at a lane and 1.13% at a cell; on the layouts of `d46ff61`: scan shift through all 4 lane chains and all 20 top chains, no control output unknown after reset (21,934 checks), flat timing -42.1 ps setup and +5.0 ps hold; own drop estimate fails at both levels (lane 2.35%, top 4.90% at an estimated 726 mW), a listed miss of our own estimate |
+| own checks | scan shift, reset from all-X, flat timing, static drop | on the layouts of `da6c5d6`: scan shift through all 4 lane chains and all 20 top chains; no control output unknown after reset at RTL, synthesized and layout netlists (20,734 checks); flat timing -62.2 ps setup at SS (listed) and +2.2 ps hold at FF; our drop estimate lane VDD 2.60% and VSS 3.66% at the sign-off power (listed as `ir-drop-lane`), top 1.33% and 1.04% |
 
 ## Documents
 
@@ -135,9 +153,11 @@ placement, macros, supplies, slack and electrical limits on the routed top;
 and the proof of each level's last netlist against the RTL. A miss fails CI
 unless `signoff/pending` lists it (an early run's under an `early/` key).
 The top's routed checks of constraints, exceptions, SDC, clocks and routing
-are not in CI yet: they had not finished in a CI-like run when the list was
-set. Its early run judges constraints, exceptions and SDC on the placed
-top, not its clocks or routing.
+are not in CI: the first three and clocks rest on a timing audit of each
+mode that took some 60 minutes a mode, and the routing check ran for hours
+after them, in the whole run at `76c9df7`, more than CI's 180 minutes hold
+beside the rest. Its early run judges constraints, exceptions and SDC on
+the placed top, not its clocks or routing.
 
 Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
