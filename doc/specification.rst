@@ -416,6 +416,20 @@ the reset first acts. The three AXI valids are ANDed with ``rst_n`` as it
 stands at the pin, because AXI4 wants them low from the moment ARESETn is
 asserted.
 
+The minimum length of ``rst_n`` follows from the ring node's copy of the
+core reset. The core's synchronized reset falls at most two ``clk`` periods
+after ``rst_n`` does, and the node's synchronizer samples it at most one
+``ring_clk`` period later. The node can still raise a request for an access
+that it took just before, up to two ``ring_clk`` edges after that sample,
+and it abandons the access one edge later. The core's request synchronizer
+passes that request within two ``clk`` edges, and the core must still be in
+reset when it does, so that the request is already high when the core's
+reset ends and the core never acts on it. That makes three ``ring_clk``
+periods and three ``clk`` periods, and one ``clk`` period more covers the
+synchronizers' sampling windows: 3 x 10 ns + 4 x 0.8695 ns = 33.5 ns at
+1.15 GHz, and 43.3 ns with ``clk`` at 300 MHz. The bench holds ``rst_n``
+low for exactly this length in its runs of the resets.
+
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. No register behind a gate
 has a reset, and the gate stays shut during a reset unless its own enable is
