@@ -422,11 +422,13 @@ after ``rst_n`` does, and the node's synchronizer samples it at most one
 ``ring_clk`` period later. The node can still raise a request for an access
 that it took just before, up to two ``ring_clk`` edges after that sample,
 and it abandons the access one edge later. The core's request synchronizer
-passes that request within two ``clk`` edges, and the core must still be in
-reset when it does, so that the request is already high when the core's
-reset ends and the core never acts on it. That makes three ``ring_clk``
-periods and three ``clk`` periods, and one ``clk`` period more covers the
-synchronizers' sampling windows: 3 x 10 ns + 4 x 0.8695 ns = 33.5 ns at
+takes the request in at its first ``clk`` edge after the rise, and that
+edge must come no later than the first edge that samples ``rst_n`` high
+again: the core's reset then holds for two more edges while the request
+passes the synchronizer's second stage, so the request is already high when
+the core's reset ends, and the core never acts on it. That makes three
+``ring_clk`` periods and three ``clk`` periods, and one ``clk`` period more
+covers the synchronizers' sampling windows: 3 x 10 ns + 4 x 0.8695 ns = 33.5 ns at
 1.15 GHz, and 43.3 ns with ``clk`` at 300 MHz. The bench holds ``rst_n``
 low for exactly this length in its runs of the resets.
 
