@@ -102,9 +102,10 @@ signoff-early: $(LANE_NETLIST) $(TOP_NETLIST)
 LANE_SLOW_VIEW := $(LANE_DIR)/vdsp_lane_slow.lib
 LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing,slack,electrical,clocks
 # The top's routed checks of constraints, exceptions and clocks rest on a timing audit of
-# each mode that took some 60 minutes a mode, one after the other, and its routing check
-# ran for hours after them (whole run at 76c9df7), which CI's 180 minutes cannot hold
-# beside the rest. Its early run judges constraints, exceptions and SDC on the placed DEF.
+# each mode that took some 60 minutes a mode, one after the other (whole run at 76c9df7),
+# and its routing check takes some 40 minutes of its own (--only run on the layout of
+# da6c5d6), while the last CI run already took 130 of its 180 minutes. Its early run
+# judges constraints, exceptions and SDC on the placed DEF.
 TOP_LAYOUT_CHECKS := placement,macros,grid,slack,electrical
 # The lane's checks run while the top is laid out.
 ci-layout:

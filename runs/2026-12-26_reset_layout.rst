@@ -154,7 +154,9 @@ Hold passes at every corner in both modes. The same run on the top of
 at FF (63 endpoints), with the same slew items; an ``--only`` run on the
 first top of this RTL had read ``port_buffers`` failing on ``res_ready``.
 ``--only levels`` on the top passed once the lane's whole run had given
-PASS on the same GDS and RTL. The top's early run on its placed DEF (``--early``, as CI runs it) passed
+PASS on the same GDS and RTL, and ``--only routing`` passed in 39 min 34 s
+(1.846 m of signal wire; its note: nets with a non-default rule were held to
+the LEF's spacing, not to that rule's). The top's early run on its placed DEF (``--early``, as CI runs it) passed
 SDC, constraints, exceptions and taps in 8 min 37 s (82,246 timed
 endpoints, 17 exceptions).
 
@@ -241,10 +243,11 @@ On the layouts of ``da6c5d6``:
 What was not run
 ----------------
 
-- A whole sign-off run of the top, and on this top the checks of macros,
-  clocks, DRC, LVS, power, drop, the bench and gate-level simulation on the
-  netlists, equivalence and RTL by sign-off (our own proofs passed),
-  levels and the record.
+- A whole sign-off run of the top, and on this top the checks of macros and
+  clocks (still running when the record was written), DRC, LVS, power,
+  drop, gate-level simulation, equivalence and RTL by sign-off (our own
+  proofs passed) and the record. The bench, coverage and mutants ran on the
+  RTL only, as CI runs them.
 - The port probe (``make port-probe``) and the grid study on this layout.
 - The trials on the host port window were laid out and read with the
   flow's figures only.

@@ -28,7 +28,7 @@ The lane's whole `signoff run` on this layout (`--record`, 4 jobs) gives
 
 A whole sign-off run of the top takes more than six hours here and was not
 made on this layout. `--only` runs judged it in part. Placement, supplies,
-crossings, structure, parasitics, corners and levels passed, the bench,
+crossings, structure, parasitics, corners, routing and levels passed, the bench,
 coverage and mutants on the RTL as CI runs them, and the early run's SDC,
 constraints and exceptions on the placed top. Slack and electrical are open
 on their rows in `signoff/pending`: -65.2 ps of setup at SS on the host
@@ -36,8 +36,8 @@ port paths (201 endpoints), with hold met at every corner, and three lane
 hop feet over the 320 ps slew limit at SS (worst 356 ps). The drop on VSS,
 2.64% at the lanes against the top's 2% share in the whole run at `76c9df7`
 on the same grid, stays on its row. Not judged by sign-off on this layout:
-routing, macros and clocks (their runs had not ended when these lines were
-written), DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
+macros and clocks (their run had not ended when these lines were written),
+DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
 (our own proofs of both levels passed), and the record. The printed lines
 are in the run record.
 
@@ -108,7 +108,7 @@ checks from the runs that each row names.
 | cells | lane about 60,000, top about 35,000 | synthesis: lane 76,817, top 48,633 (on the lane's slow timing view); routed: lane 98,846 placed cells (sign-off), top 128,300 (final DEF, fillers and taps left out) |
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.3% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check had not ended when these lines were written |
+| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check passed (sign-off, `--only`, 1.85 m of signal wire) |
 | clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: not judged by sign-off on this layout; on the top of `aef7887`: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT; the flow's final clock report of this top: 349 to 688 ps of latency at its registers at SS |
 | SLVT | at most 32% of cells | lane 10.8%, top 6.4% (final DEFs) |
 | banned cells | none | 0 in every netlist |
@@ -154,10 +154,10 @@ and the proof of each level's last netlist against the RTL. A miss fails CI
 unless `signoff/pending` lists it (an early run's under an `early/` key).
 The top's routed checks of constraints, exceptions, SDC, clocks and routing
 are not in CI: the first three and clocks rest on a timing audit of each
-mode that took some 60 minutes a mode, and the routing check ran for hours
-after them, in the whole run at `76c9df7`, more than CI's 180 minutes hold
-beside the rest. Its early run judges constraints, exceptions and SDC on
-the placed top, not its clocks or routing.
+mode that took some 60 minutes a mode in the whole run at `76c9df7`, and
+the routing check takes some 40 minutes of its own, while the last CI run
+already took 130 of its 180 minutes. Its early run judges constraints,
+exceptions and SDC on the placed top, not its clocks or routing.
 
 Other targets: `make lane-final`, `make top-final` (each stage also has a
 target, from `lane-place` to `lane-final`), `make lane-views`, `make gds`,
