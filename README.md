@@ -19,7 +19,8 @@ The design is **not signed off**. Both levels were synthesized and laid out
 again, from an empty build folder, after RTL changes to the resets (listed
 below); the layouts described here are those that the flow of commit
 `da6c5d6` builds, with the lane's GDS merged into the top's. No ECO or metal
-change is part of them, and none from earlier layouts remains in the tree.
+change of an earlier layout is carried over, and no script or patch of one
+stands in the tree.
 The run record is `runs/2026-12-26_reset_layout.rst`.
 
 The lane's whole `signoff run` on this layout (`--record`, 4 jobs) gives
