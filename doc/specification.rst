@@ -808,7 +808,10 @@ the window macros and the lanes' clock pins, and balances the lanes'
 registers, behind each lane's own tree as its timing view gives it, against
 the top's registers. ``ring_clk`` has a small tree of its own. Latencies
 are the mean arrival at the registers, midway between early and late, with
-the least and the most, on the extracted parasitics of the final stage.
+the least and the most, on the extracted parasitics of the final stage. The
+table was measured on an earlier layout of both levels and not again on the
+layouts of ``da6c5d6``, where the lane's whole sign-off run reads a mean
+latency of 291 ps at SS and 182 ps at FF for the lane's ``clk``.
 
 .. list-table::
    :header-rows: 1
