@@ -145,8 +145,9 @@ of ``da6c5d6``) printed::
             fail setup/func/SS: -0.065155 ns (at least 0), host_res_ready to u_host_result.out_data_q[25]$_DFFE_PP_/D; 201 of 40266 endpoints miss, by 6.171 ns in all [open: ...]
     PASS  corners      11 of 11 items passed, 3502 s
 
-Its macros and clocks checks were still in the functional mode's timing
-audit when these lines were written, so they have no result here. Hold at
+Its macros check passed later (``PASS  macros  11 of 11 items passed,
+6983 s``); its clocks check was still in the timing audits when the record
+was written, so it has no result here. Hold at
 FF reads +5.6 ps in the run's timing tables (+32.4 ps at SS).
 
 Hold passes at every corner in both modes. The same run on the top of
@@ -243,8 +244,8 @@ On the layouts of ``da6c5d6``:
 What was not run
 ----------------
 
-- A whole sign-off run of the top, and on this top the checks of macros and
-  clocks (still running when the record was written), DRC, LVS, power,
+- A whole sign-off run of the top, and on this top the checks of clocks
+  (still running when the record was written), DRC, LVS, power,
   drop, gate-level simulation, equivalence and RTL by sign-off (our own
   proofs passed) and the record. The bench, coverage and mutants ran on the
   RTL only, as CI runs them.

@@ -29,7 +29,7 @@ The lane's whole `signoff run` on this layout (`--record`, 4 jobs) gives
 
 A whole sign-off run of the top takes more than six hours here and was not
 made on this layout. `--only` runs judged it in part. Placement, supplies,
-crossings, structure, parasitics, corners, routing and levels passed, the bench,
+crossings, structure, parasitics, corners, macros, routing and levels passed, the bench,
 coverage and mutants on the RTL as CI runs them, and the early run's SDC,
 constraints and exceptions on the placed top. Slack and electrical are open
 on their rows in `signoff/pending`: -65.2 ps of setup at SS on the host
@@ -37,8 +37,7 @@ port paths (201 endpoints), with hold met at every corner, and three lane
 hop feet over the 320 ps slew limit at SS (worst 356 ps). The drop on VSS,
 2.64% at the lanes against the top's 2% share in the whole run at `76c9df7`
 on the same grid, stays on its row. Not judged by sign-off on this layout:
-macros and clocks (their run had not ended when these lines were written),
-DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
+clocks (its run had not ended when these lines were written), DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
 (our own proofs of both levels passed), and the record. The printed lines
 are in the run record.
 
