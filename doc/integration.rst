@@ -65,7 +65,9 @@ Port timing
 
 Inputs are taken as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
 with 10 fF. Every input goes straight to a flip-flop and every output comes
-straight from one.
+straight from one, but for the readies, which pass an AND with their domain's
+synchronized reset, and the three AXI valids, which ``rst_n`` gates at the
+pins.
 
 The constraints are handed off as ``vdsp_top_<mode>_<corner>.sdc`` and
 ``vdsp_lane_<mode>_<corner>.sdc``, for the functional (``func``) and the scan

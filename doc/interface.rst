@@ -568,9 +568,10 @@ from edge R+2 and the lanes' from R+4. The ports behave as follows.
      - low after edge A+2, until a new result is offered
 
 A transfer taken at edge A or A+1 is lost with everything else in flight, and
-no port takes one from A+2 to R+2. The first instruction or fill can be taken
-at edge R+3, and it is carried out normally, since its control reaches the
-lanes two edges after issue, at R+5 at the earliest.
+no port in the ``clk`` domain takes one from A+2 to R+2. The first
+instruction or fill can be taken at edge R+3, and it is carried out normally,
+since its control reaches the lanes two edges after issue, at R+5 at the
+earliest.
 
 The vector registers, the accumulators and the window contents are kept
 through a reset of ``rst_n``, except what an instruction or fill in flight
@@ -663,8 +664,8 @@ afterwards, and a burst whose address is already offered keeps its value.
 The node keeps a copy of the core's synchronized reset in the ``ring_clk``
 domain, through a two-stage synchronizer and one more register. Let cC be
 the first edge of ``ring_clk`` at which that synchronizer samples the core's
-reset low. The core's reset falls after edge A+1, so cC comes one or two
-``ring_clk`` periods after ``rst_n`` falls. A frame for this node can be
+reset low. The core's reset falls after edge A+1, so cC comes at most one
+``ring_clk`` period after edge A+1. A frame for this node can be
 taken up to edge cC+2. From edge cC+3 on ``ring_in_ready`` is low for a frame
 for this node until the copy clears, so no access to a core register is
 taken while the logic behind it is in reset. Such a frame waits at the port,
