@@ -190,6 +190,45 @@ proc buffer_bare_inputs {} {
   puts "port buffers: $count inputs buffered again"
 }
 
+# Hold buffers on the window paths
+# Where a port path must meet setup at SS and hold at FF, a hold buffer gives
+# hold at FF and costs setup at SS, the more the slower its threshold voltage
+# grows from FF to SS. Between the calls of these two procedures, every buffer
+# that the level's setting hold_buffer_pattern does not match is barred from
+# the repairs, and only those buffers that were free before are freed again.
+proc restrict_hold_buffers {} {
+  global hold_buffer_pattern restricted_buffers
+  set restricted_buffers {}
+  if {![info exists hold_buffer_pattern]} {
+    return
+  }
+  set barred [dict create]
+  foreach name [read_dont_use] {
+    dict set barred $name 1
+  }
+  foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+    set name [get_name $cell]
+    if {![string match $hold_buffer_pattern $name] && ![dict exists $barred $name]} {
+      dict set barred $name 1
+      lappend restricted_buffers $name
+    }
+  }
+  if {[llength $restricted_buffers] == 0} {
+    error "hold buffers: no buffer outside $hold_buffer_pattern to bar"
+  }
+  set_dont_use $restricted_buffers
+  puts "hold buffers: [llength $restricted_buffers] buffers barred, $hold_buffer_pattern left"
+}
+
+proc release_hold_buffers {} {
+  global restricted_buffers
+  if {[info exists restricted_buffers] && [llength $restricted_buffers] > 0} {
+    unset_dont_use $restricted_buffers
+    puts "hold buffers: [llength $restricted_buffers] buffers free again"
+  }
+  set restricted_buffers {}
+}
+
 # do-not-use cells
 # The list is that of every cell that no netlist of ours may hold.
 proc read_dont_use {} {

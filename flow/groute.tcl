@@ -48,34 +48,37 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Input ports with a tight budget lose most of it to hold buffers, which cost
-# some 2.5 times at SS what they give at FF. Those at the port inputs were
-# sized on the clock tree's estimated wires, and on the global routes the
-# top's host inputs came out up to 30 ps over their hold margin at FF, and
-# 60 to 80 ps short of setup at SS. The hold buffers in each port's buffer
-# tree come out, and hold and then setup are mended again on these wires.
+# at SS some 2.5 times (RVT) or 2 times (SLVT) what they give at FF. Those on
+# the port paths were sized on the clock tree's estimated wires, and on the
+# global routes the top's host inputs came out up to 30 ps over their hold
+# margin at FF, and 60 to 80 ps short of setup at SS. Every hold buffer in the
+# fan-out of these ports, up to the registers, comes out, and hold and then
+# setup are mended again on these wires, with the level's hold buffers alone
+# (hold_buffer_pattern) and the routed stage's hold margin: that stage mends
+# what the routes take back, and each ps of hold kept in hand here costs some
+# 2 ps of setup at SS.
 if {[info exists port_hold_inputs]} {
+  set ports [get_ports $port_hold_inputs -filter "direction == input"]
   set hold_buffers {}
-  foreach port [get_ports $port_hold_inputs -filter "direction == input"] {
-    set nets [list [get_nets -of_objects $port]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set inst [get_cells -of_objects $load]
-        set master [get_property [get_property $inst liberty_cell] name]
-        if {[string match BUF* $master]} {
-          if {[string match hold* [get_full_name $inst]]} {
-            lappend hold_buffers [get_full_name $inst]
-          }
-          lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-        }
-      }
+  foreach cell [get_fanout -from $ports -only_cells] {
+    # the list opens with the top instance, which owns the ports
+    set name [get_full_name $cell]
+    if {$name eq ""} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {[string match hold* $name] && ([string match BUF* $master] || [string match HB* $master])} {
+      lappend hold_buffers $name
     }
   }
-  puts "port hold: [llength $hold_buffers] hold buffers in the trees of $port_hold_inputs"
+  set hold_buffers [lsort -unique $hold_buffers]
+  puts "port hold: [llength $hold_buffers] hold buffers in the fan-out of $port_hold_inputs"
   if {[llength $hold_buffers] > 0} {
     remove_buffers {*}$hold_buffers
-    repair_timing -hold -hold_margin $hold_margin
+    restrict_hold_buffers
+    repair_timing -hold -hold_margin $eco_hold_margin
     repair_timing -setup -setup_margin $route_setup_margin
+    release_hold_buffers
   }
 
   # A port whose only buffer was a hold buffer drives its logic directly now

@@ -170,8 +170,17 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_max_slew 55.0
 set hold_margin 10.0
 set route_setup_margin 10.0
-# input ports whose hold buffers are sized again on the global routes
-set port_hold_inputs {host_* fill_*}
+# Input ports whose hold buffers are sized again on the global routes, and
+# whose registers' hold buffers the routed stage may move. The window fill's
+# inputs are left out: their paths miss setup, if at all, with 30 ps of hold
+# or more to spare at FF in sign-off, and with them the global route stage
+# put some 18,000 SLVT hold buffers into the band, after which sign-off read
+# 22 pins over the slew limit at SS, against 3 without.
+set port_hold_inputs {host_*}
+# Hold buffers on those paths and in the routed repairs are SLVT: at SS an
+# RVT BUFx2 there costs 2.5 to 3 times the hold that it gives at FF, an
+# SLVT one 2 times (sign-off's path reports of the top's layouts).
+set hold_buffer_pattern *_SL
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # gaps take plain fillers only, of each threshold voltage so that the implant
