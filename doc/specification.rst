@@ -729,13 +729,20 @@ top also repairs hold in the shift mode after its clock tree, since that
 mode times hold from ``rst_n`` into the first stage of the core reset
 synchronizer, which the functional mode leaves out; the nets and buffers of
 that repair are then kept from the functional repairs that follow. On the
-global routes the top takes the hold buffers out of the buffer trees of the
-host and fill inputs and repairs hold and setup there again, and buffers
-again any input that its repairs have left without a buffer of its own.
-After the router's repair loop on the routed top, hold that still misses is
-mended at setup's cost, since a hold miss fails at any clock, and the nets
-that this touches are routed again. The figures below are the flow's own,
-from the run recorded as ``2026-12-26_reset_layout`` in ``runs/``: setup at
+global routes the top takes every hold buffer out of the fan-out of the
+host inputs up to the registers and repairs hold with SLVT buffers alone,
+whose delay at SS is some 2 times what they give at FF against 2.5 to 3
+for RVT ones, then setup; it buffers again any input that its repairs have
+left without a buffer of its own. The routed top's repair loop and its
+hold repair use SLVT buffers alone too. After that loop, hold that still
+misses is mended at setup's cost, since a hold miss fails at any clock, and
+a hold buffer at a host register's data pin moves to the input of the
+driving gate by which the earliest path enters, where the latest path
+enters by another input and the other inputs keep their hold; the nets
+that these edits touch are routed again. The figures below are the flow's
+own, from the runs recorded as ``2026-12-26_reset_layout`` (the lane, and
+the top up to its clock tree) and ``2026-12-26_host_window`` (the top from
+its global routes on) in ``runs/``: setup at
 the slow corner and hold at the worse of the slow and fast corners, with 5%
 derates, 25 ps of setup and 8 ps of hold uncertainty, on wires estimated
 from the placement, on the global routes, and on parasitics extracted from
@@ -764,40 +771,45 @@ in the top's figures.
    * - global routes, after repair
      - +29.8 ps
      - +10.0 ps
-     - -63.7 ps
-     - -18.0 ps
+     - -82.2 ps
+     - +0.7 ps
    * - routed and extracted, after repair
      - +28.5 ps
      - +5.9 ps
-     - -56.5 ps
-     - +5.1 ps
+     - -16.6 ps
+     - +5.5 ps
 
 Both detailed routes end with no violation of the router's rules. The lane
 fills 66% of its core at the end, and the top 64% with the lanes and macros
 counted.
 
-The top's remaining misses are the host port paths (``host_op_insn`` and
-``host_op_scalar`` into ``u_host_if``, ``host_res_ready`` into the result
-buffer's output registers). Their budget leaves less than setup at SS and
-hold at FF need together: the top's tree is some 600 ps deep at SS, the 5%
-derates on the reference and the capturing clock paths cost these paths
-some 60 ps of setup, and the same derates at FF ask for about 40 ps of hold
-delay, which hold buffers give at some 2 to 2.5 times their FF delay at SS.
-The capturing registers' clocks also scale differently between corners from
-the budget's reference. The routed repair can trade one for the other but
-not meet both. A clock tree of less latency is the remedy, and is not done:
-trials with larger buffers, a slew aim, a skew bound and a trunk of our own
-to the lanes left the top's own tree at 600 ps or more
-(``runs/2026-12-24_lane_grid_top_tree.rst``), and clocking the host
-registers one buffer earlier broke the clocks check's bound on port
-registers (``runs/2026-12-26_reset_layout.rst``).
+The top's remaining misses are the host port paths (``host_res_ready``
+into the result buffer's output registers, ``host_op_scalar`` and
+``host_op_insn`` into ``u_host_if``) and the window fill's capture
+registers from ``fill_valid``. The host paths' budget counts from the
+registers' mean clock arrival, some 640 ps at SS, and the 5% derates on the
+reference and the capturing clock paths, which earn no reconvergence
+credit, cost these paths some 90 ps of setup at SS and ask some 65 ps of
+hold delay at FF, which SLVT hold buffers give at some 2 times their FF
+delay at SS. The capturing registers' clocks also scale differently between
+corners from the budget's reference. The routed repair can trade one for
+the other but not meet both. A clock tree of less latency is the remedy,
+and is not done: the top's tree is as deep with the lanes' clock pins taken
+off it (640 to 668 ps at SS in a probe on the same placement, run record
+"The host port window of the top"), trials with larger buffers, a slew aim,
+a skew bound and a trunk of our own to the lanes left it at 600 ps or more
+(run record "Lane grid, top clock tree and port hold, whole sign-off of
+both levels"), and clocking the host registers one buffer earlier broke the
+clocks check's bound on port registers (run record "Both levels laid out
+again after the reset changes").
 
 Timed flat, with each lane copy's netlist and parasitics in the top's
-(``make flat-timing`` on the netlists and parasitics of the lane's whole
-sign-off run and the top's ``--only`` run on the layouts of ``da6c5d6``),
-the design misses setup by 62.2 ps at SS on the host port paths and meets
-hold with 2.2 ps at FF; the worst paths across a lane's boundary have
-+100.5 ps (setup, out of lane 2) and +40.1 ps (hold, out of lane 3).
+(``make flat-timing`` on the top's netlist and parasitics of its ``--only``
+sign-off run on the layout of ``7a3ca4d`` and the lane's of an ``--only
+parasitics`` run on the lane's layout), the design misses setup by 20.1 ps
+at SS on the host port paths and meets hold with 2.2 ps at FF; the worst
+paths across a lane's boundary have +111.2 ps (setup, out of lane 2) and
++41.7 ps (hold, out of lane 3).
 
 Clock trees
 ~~~~~~~~~~~
@@ -810,8 +822,11 @@ the top's registers. ``ring_clk`` has a small tree of its own. Latencies
 are the mean arrival at the registers, midway between early and late, with
 the least and the most, on the extracted parasitics of the final stage. The
 table was measured on an earlier layout of both levels and not again on the
-layouts of ``da6c5d6``, where the lane's whole sign-off run reads a mean
-latency of 291 ps at SS and 182 ps at FF for the lane's ``clk``.
+layouts of ``da6c5d6`` and ``7a3ca4d``, which share their clock trees. On
+those the lane's whole sign-off run reads a mean latency of 291 ps at SS
+and 182 ps at FF for the lane's ``clk``, and the top's ``--only`` run on the
+layout of ``7a3ca4d`` finds the register clock pin nearest the mean arrival
+at 637 ps at SS and 399 ps at FF.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,7 @@ Records
      - both levels laid out again after the reset changes, the top's port
        buffers and its hold repair on the routed design, and the sign-off
        runs of that layout
+   * - ``2026-12-26_host_window.rst``
+     - where the top's host port window went after the reset changes (the
+       hold buffers' flavour), SLVT hold buffers and moved hold buffers on
+       those paths, and the sign-off runs of that layout

@@ -56,3 +56,5 @@ first_synthesis,vdsp_top,synthesis,43318,2.6,,,,,7397.7,first_synthesis.rst
 2026-12-26_reset_layout,vdsp_top,shift hold,,,,10.0,,,,2026-12-26_reset_layout.rst
 2026-12-26_reset_layout,vdsp_top,global route,,-63.7,-8934.2,-18.0,0,,,2026-12-26_reset_layout.rst
 2026-12-26_reset_layout,vdsp_top,routed ECO,,-56.5,-4802.0,5.1,,0,,2026-12-26_reset_layout.rst
+2026-12-26_host_window,vdsp_top,global route,,-82.2,-7384.9,0.7,0,,,2026-12-26_host_window.rst
+2026-12-26_host_window,vdsp_top,routed ECO,126924,-16.6,-374.1,5.5,,0,,2026-12-26_host_window.rst
