@@ -16,45 +16,56 @@ copies of the hardened lane `vdsp_lane`.
 ## Status
 
 The design is **not signed off**. Both levels were synthesized and laid out
-again, from an empty build folder, after RTL changes to the resets (listed
-below); the layouts described here are those that the flow of commit
-`da6c5d6` builds, with the lane's GDS merged into the top's. No ECO or metal
-change of an earlier layout is carried over, and no script or patch of one
-stands in the tree.
-The run record is `runs/2026-12-26_reset_layout.rst`.
+after RTL changes to the resets (listed below). The lane is the layout that
+the flow of commit `da6c5d6` built from an empty build folder, and the flow
+of `7a3ca4d` builds it again bit for bit. The top is the layout of
+`7a3ca4d`, laid out again from its floorplan, which holds the hold buffers
+on the host port paths to SLVT cells and moves some of them off the late
+input of their register's gate. The lane's GDS is merged into the top's. No
+ECO or metal change of an earlier layout is carried over, and no script or
+patch of one stands in the tree. The run records in `runs/` are "Both
+levels laid out again after the reset changes" and "The host port window of
+the top".
 
-The lane's whole `signoff run` on this layout (`--record`, 4 jobs) gives
-**SIGNOFF PASS** (27 checks passed, in 82 minutes; excerpt in
-`runs/signoff/vdsp_lane_2026-12-26.txt`, figures in `runs/signoff.csv`).
+The lane's whole `signoff run` on this layout (`--record`, 3 jobs, at
+`7a3ca4d`) gives **SIGNOFF PASS** (27 checks passed, in 92 minutes; excerpt
+in `runs/signoff/vdsp_lane_2026-12-26b.txt`, figures in `runs/signoff.csv`,
+the same as those of its run at `ac08604`).
 
 A whole sign-off run of the top takes more than six hours here and was not
-made on this layout. `--only` runs judged it in part. Placement, supplies,
-crossings, structure, parasitics, corners, macros, routing and levels passed, the bench,
-coverage and mutants on the RTL as CI runs them, and the early run's SDC,
-constraints and exceptions on the placed top. Slack and electrical are open
-on their rows in `signoff/pending`: -65.2 ps of setup at SS on the host
-port paths (201 endpoints), with hold met at every corner, and three lane
-hop feet over the 320 ps slew limit at SS (worst 356 ps). The drop on VSS,
-2.64% at the lanes against the top's 2% share in the whole run at `76c9df7`
-on the same grid, stays on its row. Not judged by sign-off on this layout:
-clocks (its run had not ended when these lines were written), DRC, LVS, power, drop, gate-level simulation, equivalence and RTL
-(our own proofs of both levels passed), and the record. The printed lines
-are in the run record.
+made on this layout. `--only` runs judged it in part (printed lines in
+`runs/signoff/vdsp_top_2026-12-26.txt`). Placement, macros, supplies,
+crossings, structure, parasitics, corners, routing and levels passed, and
+the early run's SDC, constraints and exceptions on the placed top; the
+bench, coverage and mutants passed on the RTL as CI runs them at `ac08604`,
+whose RTL and bench these are. Slack and electrical are
+open on their rows in `signoff/pending`: -26.2 ps of setup at SS (218
+endpoints: the host port paths and the window fill's capture registers;
+-65.2 ps on the top of `da6c5d6`), with hold met at every corner, and one
+lane hop foot at 348 ps at SS over the 320 ps slew limit (three pins, worst
+356 ps, on the top of `da6c5d6`). The drop on VSS, 2.64% at the lanes
+against the top's 2% share in the whole run at `76c9df7` on the same grid,
+stays on its row. Not judged by sign-off on this layout: clocks (its run
+had not ended when these lines were written), DRC, LVS, power, drop,
+gate-level simulation, equivalence and RTL (our own proofs of both levels
+passed), and the record.
 
-What the top's open items call for, as far as traced
-(`runs/2026-12-25_top_port_window.rst`, `runs/2026-12-26_reset_layout.rst`):
+What the top's open items call for, as far as traced (run records "Port
+window and lane hops of the top" and "The host port window of the top"):
 the host port paths need more than the 565 ps port budget leaves for setup
-at SS and hold at FF together, because the top's clock tree, balanced to the
-lanes' own 290 ps inside, puts the registers some 600 ps from the clock
-port, and the 5% derates on the reference and capture clock paths and the
-hold buffers that FF then needs cost more than the budget's remainder. The
-routed repair can trade one for the other but not meet both, and since a
-hold miss fails at any clock, the flow now keeps hold and leaves the setup
-miss. The router draws the lane hops at each layer's own width, though
-their rule asks for wider wires, so two or three hop feet exceed the slew
-limit. The VSS drop at the lanes follows the positions of the M7 straps; our
-grid study reads 0.81% on VDD and 1.33% on VSS with M7 straps every 5.4 um,
-a grid not laid out yet.
+at SS and hold at FF together, because the top's clock tree puts its
+registers some 640 ps from the clock port at SS, as deep with the lanes'
+clock pins taken off it, and the 5% derates on the reference and capture
+clock paths and the hold buffers that FF then needs cost more than the
+budget's remainder. The routed repair can trade one for the other but not
+meet both, and since a hold miss fails at any clock, the flow keeps hold and
+leaves the setup miss; with SLVT hold buffers, which cost some 2 ps of setup
+at SS for each ps of hold at FF against 2.5 to 3 for RVT ones, that miss is
+26.2 ps. The router draws the lane hops at each layer's own width, though
+their rule asks for wider wires, so a hop foot can exceed the slew limit.
+The VSS drop at the lanes follows the positions of the M7 straps; our grid
+study reads 0.81% on VDD and 1.33% on VSS with M7 straps every 5.4 um, a
+grid not laid out yet.
 
 **RTL freeze** holds from commit `f4e4d00` ("Clock gates no longer take
 their enable from a port"). A later RTL change needs a reason from a
@@ -93,35 +104,37 @@ no patch folder and no ECO sign-off configuration, and the banned cells are
 only kept out of the baseline.
 
 Figures in the table come from the runs recorded in `runs/`: the layout
-figures from `runs/2026-12-26_reset_layout.rst` (the flow's own, at the
+figures from the records "Both levels laid out again after the reset
+changes" (the lane) and "The host port window of the top" (the top), the
+flow's own, at the
 slow corner for setup and the worse of slow and fast for hold), the
 sign-off figures from the `signoff run` named in each row, and our own
 checks from the runs that each row names.
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +41.7 ps at SS (sign-off), +28.5 ps (flow); top: -65.2 ps at SS on the host port paths (sign-off, `--only`, listed), -56.5 ps (flow); flat across both levels: -62.2 ps at SS (listed as `flat-timing-slow`), +88.6 ps at FF |
-| hold | 8 ps uncertainty at every corner | lane: +2.2 ps at FF (sign-off), +5.9 ps (flow); top: +5.6 ps at FF (sign-off, `--only`), +5.1 ps (flow); flat: +27.7 ps at SS, +2.2 ps at FF |
+| core clock | 869.5 ps at SS, 5% OCV, 25 ps uncertainty | lane: +41.7 ps at SS (sign-off), +28.5 ps (flow); top: -26.2 ps at SS on the host port and fill capture paths (sign-off, `--only`, listed), -16.6 ps (flow); flat across both levels: -20.1 ps at SS (listed as `flat-timing-slow`), +97.8 ps at FF |
+| hold | 8 ps uncertainty at every corner | lane: +2.2 ps at FF (sign-off), +5.9 ps (flow); top: +5.2 ps at FF (sign-off, `--only`), +5.5 ps (flow); flat: +16.6 ps at SS, +2.2 ps at FF |
 | MAC rate | 97% of 128 a cycle | 125.5 (98.0%), bench run `test=workload` in the simulator on the RTL of `066e3ed` |
 | SAD rate | 97% of 128 a cycle | 126.65 (98.9%), the same run |
 | lane width | 16 to 32 bytes | 32 |
-| cells | lane about 60,000, top about 35,000 | synthesis: lane 76,817, top 48,633 (on the lane's slow timing view); routed: lane 98,846 placed cells (sign-off), top 128,300 (final DEF, fillers and taps left out) |
+| cells | lane about 60,000, top about 35,000 | synthesis: lane 76,817, top 48,633 (on the lane's slow timing view); routed: lane 98,846 placed cells (sign-off), top 126,924 (final DEF, fillers and taps left out) |
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.3% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check passed (sign-off, `--only`, 1.85 m of signal wire) |
-| clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: not judged by sign-off on this layout; on the top of `aef7887`: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT; the flow's final clock report of this top: 349 to 688 ps of latency at its registers at SS |
-| SLVT | at most 32% of cells | lane 10.8%, top 6.4% (final DEFs) |
+| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check passed (sign-off, `--only`, 1.84 m of signal wire) |
+| clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: not judged by sign-off on this layout; on the top of `aef7887`: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT; the flow's final clock report of this top: 350 ps (FF) to 689 ps (SS) of latency at its registers, the tree of `da6c5d6` |
+| SLVT | at most 32% of cells | lane 10.8%, top 14.2% (final DEFs) |
 | banned cells | none | 0 in every netlist |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0%, 90.0% in control; top 100%, 95.0% in control (`--only` as CI runs it, bench of `ac08604`) |
 | coverage | 90% of lines and branches | 100% lines and 100% branches at both levels (the same runs) |
 | equivalence | final netlist equal to the RTL | both levels proved (`make equiv-lane`, `make equiv-top` on the final netlists); lane: equiv and rtl passed in sign-off |
-| static IR drop | 1% lane, 2% top | lane 0.45% (3.13 mV at 140.6 mW, sign-off); top: not run by sign-off on this layout (VSS 2.64% at `76c9df7` on the same grid, listed), our estimate VDD 1.33% and VSS 1.04% |
+| static IR drop | 1% lane, 2% top | lane 0.45% (3.13 mV at 140.6 mW, sign-off); top: not run by sign-off on this layout (VSS 2.64% at `76c9df7` on the same grid, listed), our estimate VDD 1.33% and VSS 1.03% at 696.1 mW |
 | power | | lane 140.6 mW on the workload (sign-off); top: not run on this layout |
 | ECO banned cells | no instance of a cell that the kit update bans (every SLVT flip-flop, latch and clock gate, and the smallest-drive XOR, XNOR and majority cells of every Vt) at either level | not run |
 | ECO changed cells | at most 5% of standard-cell instances changed at each level | not run |
 | ECO wire capacitance | unit wire capacitance up 10% on M1 to M3 and 6% on M4 to M7, in the layer RC and the extraction rules, derived by script from the installed kit | not run |
 | ECO sign-off | SIGNOFF PASS at both levels, with the baseline's limits | not run |
-| own checks | scan shift, reset from all-X, flat timing, static drop | on the layouts of `da6c5d6`: scan shift through all 4 lane chains and all 20 top chains; no control output unknown after reset at RTL, synthesized and layout netlists (20,734 checks); flat timing -62.2 ps setup at SS (listed) and +2.2 ps hold at FF; our drop estimate lane VDD 2.60% and VSS 3.66% at the sign-off power (listed as `ir-drop-lane`), top 1.33% and 1.04% |
+| own checks | scan shift, reset from all-X, flat timing, static drop | scan shift through all 4 lane chains (lane of `da6c5d6`) and all 20 top chains (top of `7a3ca4d`); no control output unknown after reset at RTL and synthesized netlists (runs at `da6c5d6`, whose RTL and netlists these are) and at the layout netlists of the top of `7a3ca4d` (20,734 checks); flat timing on the layouts here -20.1 ps setup at SS (listed) and +2.2 ps hold at FF; our drop estimate lane VDD 2.60% and VSS 3.66% at the sign-off power (listed as `ir-drop-lane`), top 1.33% and 1.03% |
 
 ## Documents
 
