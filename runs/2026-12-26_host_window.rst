@@ -179,6 +179,21 @@ capture registers of the window fill (``fill_valid``, worst -12.3 ps).
 The worst ``scalar_q`` path reads -13.7 ps (``scalar_q[23]``: -0.3 ps of
 setup, +6.1 ps of hold), the worst ``out_data_q`` path -26.2 ps.
 
+The other ``--only`` runs on this layout passed placement, grid,
+crossings, structure, parasitics, corners and routing (1.842 m of signal
+wire) in one run, macros and clocks in another (the clocks check took
+7,425 s: mean register latency 637 ps at SS, 45.9 ps of skew, port
+registers within 23.0 ps of the mean, 32.8 ps of clock slew at TT), and
+levels once the lane's whole run had passed. The early run on the placed
+DEF, the placement of ``da6c5d6``, passed constraints, exceptions and SDC.
+The lane's whole run (``signoff run signoff/vdsp_lane.toml -j 3
+--record``, at ``7a3ca4d``) gave SIGNOFF PASS, 27 checks in 92 minutes,
+with the figures of its run at ``ac08604``. The printed lines are in
+``runs/signoff/vdsp_top_2026-12-26.txt`` and
+``runs/signoff/vdsp_lane_2026-12-26b.txt``. DRC, LVS, power, drop,
+gate-level simulation, equivalence and RTL were not run by sign-off on the
+top, nor a whole run.
+
 Flat timing (``make flat-timing`` on the top's netlist and parasitics of
 this run and the lane's of an ``--only parasitics`` run of the lane's
 layout): -20.1 ps of setup at SS (-662.0 ps in all) and +16.6 ps of hold

@@ -35,20 +35,18 @@ the same as those of its run at `ac08604`).
 A whole sign-off run of the top takes more than six hours here and was not
 made on this layout. `--only` runs judged it in part (printed lines in
 `runs/signoff/vdsp_top_2026-12-26.txt`). Placement, macros, supplies,
-crossings, structure, parasitics, corners, routing and levels passed, and
-the early run's SDC, constraints and exceptions on the placed top; the
-bench, coverage and mutants passed on the RTL as CI runs them at `ac08604`,
-whose RTL and bench these are. Slack and electrical are
-open on their rows in `signoff/pending`: -26.2 ps of setup at SS (218
-endpoints: the host port paths and the window fill's capture registers;
--65.2 ps on the top of `da6c5d6`), with hold met at every corner, and one
-lane hop foot at 348 ps at SS over the 320 ps slew limit (three pins, worst
-356 ps, on the top of `da6c5d6`). The drop on VSS, 2.64% at the lanes
-against the top's 2% share in the whole run at `76c9df7` on the same grid,
-stays on its row. Not judged by sign-off on this layout: clocks (its run
-had not ended when these lines were written), DRC, LVS, power, drop,
-gate-level simulation, equivalence and RTL (our own proofs of both levels
-passed), and the record.
+clocks, crossings, structure, parasitics, corners, routing and levels
+passed, and the early run's SDC, constraints and exceptions on the placed
+top; the bench, coverage and mutants passed on the RTL as CI runs them at
+`ac08604`, whose RTL and bench these are. Slack and electrical are open on
+their rows in `signoff/pending`: -26.2 ps of setup at SS (218 endpoints: the
+host port paths and the window fill's capture registers; -65.2 ps on the top
+of `da6c5d6`), with hold met at every corner, and one lane hop foot at 348
+ps at SS over the 320 ps slew limit (three pins, worst 356 ps, on the top of
+`da6c5d6`). The drop on VSS, 2.64% at the lanes against the top's 2% share
+in the whole run at `76c9df7` on the same grid, stays on its row. Not judged
+by sign-off on this layout: DRC, LVS, power, drop, gate-level simulation,
+equivalence and RTL (our own proofs of both levels passed), and the record.
 
 What the top's open items call for, as far as traced (run records "Port
 window and lane hops of the top" and "The host port window of the top"):
@@ -122,7 +120,7 @@ checks from the runs that each row names.
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.3% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
 | routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check passed (sign-off, `--only`, 1.84 m of signal wire) |
-| clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: not judged by sign-off on this layout; on the top of `aef7887`: mean register latency 635 ps at SS and 394 ps at FF, port registers within 30.9 ps of the mean (at most 43.5), clock slew 36.2 ps at TT; the flow's final clock report of this top: 350 ps (FF) to 689 ps (SS) of latency at its registers, the tree of `da6c5d6` |
+| clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: mean register latency 637 ps at SS and 399 ps at FF, 45.9 ps skew, port registers within 23.0 ps of the mean (at most 43.5), clock slew 32.8 ps at TT (sign-off, `--only`, the clocks check passed); the flow's final clock report of this top: 350 ps (FF) to 689 ps (SS) of latency at its registers, the tree of `da6c5d6` |
 | SLVT | at most 32% of cells | lane 10.8%, top 14.2% (final DEFs) |
 | banned cells | none | 0 in every netlist |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0%, 90.0% in control; top 100%, 95.0% in control (`--only` as CI runs it, bench of `ac08604`) |
