@@ -674,9 +674,10 @@ the meshes every 25 um, sign-off read 8.09% at the lanes' supply
 terminals against the top's 2% share, and our grid study (``make
 grid-study``) 8.10%; on the grid above the study reads 0.90% at a lane
 and 1.13% at a cell on VDD (run record "Supply grid of the top"). Sign-off's
-whole run on that grid read the same 0.90% on VDD, but 2.64% on VSS at the
-lanes' terminals, over the share, and so does the study, which now reads
-both nets. The net that drops more follows the M7 straps' positions over
+runs on that grid read the same 0.90% on VDD, but 2.63% to 2.64% on VSS at
+the lanes' terminals, over the share (the last on the layout of ``7a3ca4d``,
+run record "The host port window of the top"), and so does the study, which
+now reads both nets. The net that drops more follows the M7 straps' positions over
 the lanes: with VDD's and VSS's M7 straps swapped the study reads 2.59% on
 VDD and 1.00% on VSS, and with M7 straps every 5.4 um 0.81% and 1.33%, a
 grid not laid out yet (run record "Whole sign-off of the top at 76c9df7"). The top's M5

@@ -217,3 +217,34 @@ registers at 640.0 to 667.5 ps at SS (depth 18 to 20, the tree builder's
 report), against up to 688.8 ps with them (depth 10 to 22), so its depth is
 the tree builder's own and not the lanes' 290 ps inside. A shallower tree is
 the remedy as far as traced; it is not laid out.
+
+Built again from an empty build folder
+--------------------------------------
+
+At commit ``40c75bd``, ``make signoff-build`` in an empty build folder (4
+layout threads, under 20 minutes for both levels with synthesis and GDS)
+gave the same lane and top: the top's ``8_final.def`` has the SHA-1
+``c9cc0bbb...`` above. The lane's fast timing view has the fast corner's
+clock-to-output (the first rising-edge arc reads 236.9 to 363.4 ps at FF,
+408.6 to 708.9 ps at SS), as each view is written in a session of its own.
+``.ci/run`` on a clean clone of that commit, with an empty ``HOME``, passed
+in 92 minutes here.
+
+Sign-off on this build (printed lines in
+``runs/signoff/vdsp_lane_2026-12-26c.txt`` and
+``runs/signoff/vdsp_top_2026-12-26.txt``):
+
+- the lane's whole run, ``signoff run signoff/vdsp_lane.toml -j 3``: SIGNOFF
+  PASS, 28 checks in 91 minutes (the record check now compared the figures
+  with ``runs/signoff.csv`` and passed), with the figures above;
+- the top, ``--only size,equiv,rtl,gatesim,power,ir,drc,lvs -j 3``: size,
+  equivalence, RTL, gate-level simulation (24 of 24), LVS (traced to the
+  cells' pins) and DRC (476 of 2,376 windows) passed; its power and drop
+  counted the lanes only by their Liberty (86.5 mW in all), since no lane
+  run stood in the build folder yet, and are not the top's figures;
+- the top, ``--only power,ir,levels -j 2``, after the lane's run: power
+  passed at 649.0 mW with each lane at the 140.6 mW of its run, levels
+  passed, and the drop reads 0.90% on VDD (6.3 mV) and 2.63% on VSS
+  (18.4 mV at ``u_lane3``) against the top's 2% share, as the whole run at
+  ``76c9df7`` read on the same grid (0.90% and 2.64%). The VSS row of
+  ``signoff/pending`` now gives this run's figure.

@@ -27,15 +27,17 @@ patch of one stands in the tree. The run records in `runs/` are "Both
 levels laid out again after the reset changes" and "The host port window of
 the top".
 
-The lane's whole `signoff run` on this layout (`--record`, 3 jobs, at
-`7a3ca4d`) gives **SIGNOFF PASS** (27 checks passed, in 92 minutes; excerpt
-in `runs/signoff/vdsp_lane_2026-12-26b.txt`, figures in `runs/signoff.csv`,
-the same as those of its run at `ac08604`).
+The lane's whole `signoff run` on this layout (3 jobs, at `40c75bd`, on
+both levels built again from an empty build folder) gives **SIGNOFF PASS**
+(28 checks passed, in 91 minutes, its figures within 2% of
+`runs/signoff.csv`, the same as those of its runs at `ac08604` and
+`7a3ca4d`; excerpt in `runs/signoff/vdsp_lane_2026-12-26c.txt`).
 
 A whole sign-off run of the top takes more than six hours here and was not
 made on this layout. `--only` runs judged it in part (printed lines in
-`runs/signoff/vdsp_top_2026-12-26.txt`). Placement, macros, supplies,
-clocks, crossings, structure, parasitics, corners, routing and levels
+`runs/signoff/vdsp_top_2026-12-26.txt`). Size, equivalence, RTL, gate-level
+simulation, placement, macros, supplies, clocks, crossings, structure,
+parasitics, corners, routing, DRC, LVS, power (649.0 mW) and levels
 passed, and the early run's SDC, constraints and exceptions on the placed
 top; the bench, coverage and mutants passed on the RTL as CI runs them at
 `ac08604`, whose RTL and bench these are. Slack and electrical are open on
@@ -43,10 +45,10 @@ their rows in `signoff/pending`: -26.2 ps of setup at SS (218 endpoints: the
 host port paths and the window fill's capture registers; -65.2 ps on the top
 of `da6c5d6`), with hold met at every corner, and one lane hop foot at 348
 ps at SS over the 320 ps slew limit (three pins, worst 356 ps, on the top of
-`da6c5d6`). The drop on VSS, 2.64% at the lanes against the top's 2% share
-in the whole run at `76c9df7` on the same grid, stays on its row. Not judged
-by sign-off on this layout: DRC, LVS, power, drop, gate-level simulation,
-equivalence and RTL (our own proofs of both levels passed), and the record.
+`da6c5d6`). The drop is open on its row too: 2.63% on VSS at `u_lane3`
+against the top's 2% share (0.90% on VDD), as the whole run at `76c9df7`
+read on the same grid. Not judged by sign-off on this layout: the routed
+top's SDC, constraints and exceptions, and the record.
 
 What the top's open items call for, as far as traced (run records "Port
 window and lane hops of the top" and "The host port window of the top"):
@@ -119,15 +121,15 @@ checks from the runs that each row names.
 | cells | lane about 60,000, top about 35,000 | synthesis: lane 76,817, top 48,633 (on the lane's slow timing view); routed: lane 98,846 placed cells (sign-off), top 126,924 (final DEF, fillers and taps left out) |
 | lane outline | 1:1.8 at 62% | die 128.466 x 229.5 um, core 126.306 x 227.34 um, 66.3% at the end (sign-off) |
 | top outline | about 2:1, channels of 12 um at most | die 656.1 x 351.81 um (1.87:1), core 653.94 x 349.65 um, band 110 um, channels 11.93 um |
-| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: the routing check passed (sign-off, `--only`, 1.84 m of signal wire) |
+| routing | clean | 0 router violations and no global route overflow at both levels (flow); lane: routing and LVS passed (sign-off); top: routing (1.84 m of signal wire), DRC and LVS passed (sign-off, `--only`) |
 | clock trees | built, port registers near the mean | lane 291 ps mean latency at SS, 41 ps skew, port registers within 13.9 ps of the mean, 44.0 ps clock slew (sign-off); top: mean register latency 637 ps at SS and 399 ps at FF, 45.9 ps skew, port registers within 23.0 ps of the mean (at most 43.5), clock slew 32.8 ps at TT (sign-off, `--only`, the clocks check passed); the flow's final clock report of this top: 350 ps (FF) to 689 ps (SS) of latency at its registers, the tree of `da6c5d6` |
 | SLVT | at most 32% of cells | lane 10.8%, top 14.2% (final DEFs) |
 | banned cells | none | 0 in every netlist |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0%, 90.0% in control; top 100%, 95.0% in control (`--only` as CI runs it, bench of `ac08604`) |
 | coverage | 90% of lines and branches | 100% lines and 100% branches at both levels (the same runs) |
-| equivalence | final netlist equal to the RTL | both levels proved (`make equiv-lane`, `make equiv-top` on the final netlists); lane: equiv and rtl passed in sign-off |
-| static IR drop | 1% lane, 2% top | lane 0.45% (3.13 mV at 140.6 mW, sign-off); top: not run by sign-off on this layout (VSS 2.64% at `76c9df7` on the same grid, listed), our estimate VDD 1.33% and VSS 1.03% at 696.1 mW |
-| power | | lane 140.6 mW on the workload (sign-off); top: not run on this layout |
+| equivalence | final netlist equal to the RTL | both levels proved (`make equiv-lane`, `make equiv-top` on the final netlists); equiv and rtl passed in sign-off at both levels (the top's `--only`) |
+| static IR drop | 1% lane, 2% top | lane 0.45% (3.13 mV at 140.6 mW, sign-off); top VDD 0.90% and VSS 2.63% at 649.0 mW (sign-off, `--only`, VSS listed), our estimate VDD 1.33% and VSS 1.03% at 696.1 mW |
+| power | | lane 140.6 mW on the workload (sign-off); top 649.0 mW with each lane at its 140.6 mW (sign-off, `--only`) |
 | ECO banned cells | no instance of a cell that the kit update bans (every SLVT flip-flop, latch and clock gate, and the smallest-drive XOR, XNOR and majority cells of every Vt) at either level | not run |
 | ECO changed cells | at most 5% of standard-cell instances changed at each level | not run |
 | ECO wire capacitance | unit wire capacitance up 10% on M1 to M3 and 6% on M4 to M7, in the layer RC and the extraction rules, derived by script from the installed kit | not run |
